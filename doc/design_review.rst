@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later from
+the plan alone. Each row is a fault shown with a failing case. The fix is
+in the specification (:doc:`plan`) and the last column names the test or
+run that covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One channel streaming west to east turned each head-of-line entry
+       over in 3 cycles, so it sent 2 flits in 3 cycles (240 Gb/s).
+     - blocks a target
+     - The input stage decides in the cycle in which the flit enters its
+       head-of-line entry, so an entry turns over in 2 cycles. Depth 2
+       gives full rate on one channel, depth 1 half rate. Latency is 4
+       cycles.
+     - ``single_channel`` on all six directions, ``workload``
+       (``port_gbps``), pipeline model
+   * - R2
+     - The local device sent at t, the credit came back at t+5, so two
+       entries gave 120 Gb/s per channel.
+     - blocks a target
+     - The local input returns its credit from its grant register (a
+       4-cycle loop) and holds 4 entries per channel (see S5).
+     - ``local_channels``
+   * - R3
+     - A flit that waited in the macros came back without its route,
+       because the macros hold exactly 320 bits.
+     - breaks function
+     - A 64 x 3-bit route array beside the macros.
+     - ``backed_up``
+   * - R4
+     - A count stepping from 0111 to 1000 was read as 1111 through per-bit
+       synchronizers.
+     - breaks function
+     - Sticky bits cross through synchronizers. Counts are read from a
+       snapshot that a handshake loads.
+     - ``counts_cdc``
+   * - R5
+     - A core reset in mid-traffic left the west neighbour's channel dead
+       and reloaded our counts with flits still downstream.
+     - breaks function
+     - ``rst_n`` reaches both ends of every link, all counts restart at 0,
+       and outputs wait 4 cycles after reset.
+     - ``core_reset``
+   * - R6
+     - Writing the same credit limit with 18 flits outstanding allowed 18
+       more grants into a full input.
+     - breaks function
+     - Outputs count outstanding flits and grant below
+       ``min(limit, capacity)``. A credit at a count of 0 is an error.
+     - ``credit_limit``, link model
+   * - R7
+     - A flipped y bit sent a flit back out of its own port, which the
+       crossbar cannot serve, and its channel blocked.
+     - breaks function
+     - U-turns, turns against dimension order and destinations outside the
+       mesh are dropped, counted and credited. Bad parity with a legal
+       route is forwarded and counted.
+     - ``errors``
+   * - R8
+     - With pins on two edges, the strips beside ``xp_vport`` held 320
+       tracks for 654-wire links.
+     - blocks the floorplan
+     - All link, crossbar and allocator pins of ``xp_port`` lie on its
+       horizontal inner edge. The horizontal arm is about 80 um and the
+       tile about 255 um.
+     - floorplan check in CI, top-level global route
+   * - R9
+     - 654 boundary cells did not fit the area left in ``xp_vport``.
+     - misses a target
+     - ``xp_vport`` is sized from its synthesized area at 52%.
+     - ``xp_vport`` floorplan and utilization check
+   * - R10
+     - Five macros side by side needed 140 um of edge and wider channels.
+     - costs margin
+     - Write mask tied off in ``xp_sram``. Macros stand in mirrored pairs
+       with shared channels of at most 12 um.
+     - ``xp_port`` floorplan, placement and global route
+   * - R11
+     - M7 over ``xp_vport`` was booked three times and the power mesh
+       covered the bond terminals.
+     - blocks the floorplan
+     - M8 and M9 stay out of the bond window, terminals are at most 0.5 um
+       square, ``xp_vport`` is fed only from straps outside the window,
+       and the bond map mirrors for the partner die.
+     - top-level global route, ``xp_vport`` IR run
+   * - R12
+     - The allocator loop was estimated at 760 ps to 900 ps, and the macros
+       need about 65 ps of hold.
+     - costs margin
+     - Credit counts sit beside the arbiters at the centre. Hold buffers at
+       the macro pins are planned.
+     - placed timing of each level, flat timing
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The upper die is flipped east to west, so lower column 2 bonds to a
+       crosspoint that counts itself as column 5. No setting of the
+       coordinates routed both planar and cross-die flits.
+     - breaks function
+     - ``COORD.X_WEST`` states the direction in which x rises. Routing and
+       the legality checks use it.
+     - ``flipped_die``
+   * - S2
+     - North requested only every second cycle (its early request was
+       cancelled after each refusal) and a round-robin turn always fell on
+       the other cycle, so north starved.
+     - breaks function
+     - Each output grants the least recently granted (input, channel) pair,
+       and only a grant changes the order.
+     - ``contention``, pipeline model
+   * - S3
+     - An illegal flit dropped in the cycle in which an entry of the same
+       channel left needed the same credit wire, and one credit was lost.
+     - breaks function
+     - Each input channel keeps a count of owed credits and sends one a
+       cycle.
+     - ``errors``, link model
+   * - S4
+     - After a core reset alone the core's configuration copy returned to
+       its reset value while the APB registers read back the programmed
+       coordinates.
+     - breaks function
+     - The copy is reloaded from the APB registers in the first cycle
+       after every core reset.
+     - ``core_reset``
+   * - S5
+     - At depth 2 the local input had 2 entries on a 4-cycle loop, so one
+       channel reached 180 Gb/s, and the local output was capped at
+       ``HOL_DEPTH``.
+     - blocks a target
+     - The local input holds 4 entries per channel whatever
+       ``HOL_DEPTH`` is, and the local output is capped at the device's
+       4 entries per channel.
+     - ``local_channels``
+   * - S6
+     - The top's IR run had no current for the five partitions, so each
+       level could pass its share while the total exceeded 2.5%.
+     - misses a target
+     - The top's run loads each partition with the power of that
+       partition's own sign-off run (the sign-off command's default for a
+       hardened block), SRAMs included.
+     - top-level IR run

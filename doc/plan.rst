@@ -1,0 +1,380 @@
+Nudibranch-XP crosspoint specification
+======================================
+
+Nudibranch-XP is one crosspoint of a two-die coherent mesh. It has six ports:
+four planar links (north, east, south, west), a vertical link across the
+hybrid bond, and a local device port. Every port moves one 320-bit flit per
+cycle in each direction at 1.125 GHz (360 Gb/s). Flits travel on four virtual
+channels (request, response, snoop, data) with credit-based flow control on
+every link. The block is built in ASAP7 and closed at SS, 0.63 V, 100 C for
+setup and at FF for hold.
+
+The ports and registers are listed in :doc:`interface`. This document gives
+the behaviour, the pipeline, the clocks and resets, and the physical plan.
+
+Ports and numbering
+-------------------
+
+Ports are numbered in this order everywhere (register fields, route codes,
+crossbar selects):
+
+======  ======  =====================================
+index   port    top-level prefix
+======  ======  =====================================
+0       north   ``n_``
+1       east    ``e_``
+2       south   ``s_``
+3       west    ``w_``
+4       vertical (bond)  ``z_``
+5       local   ``loc_``
+======  ======  =====================================
+
+Virtual channels are numbered 0 (request), 1 (response), 2 (snoop) and
+3 (data). Channels are independent: every buffer, credit count and credit
+wire exists once per channel.
+
+Flit format
+-----------
+
+A flit is 320 bits. Bits 255:0 are data and bits 319:256 are the header. The
+channel number travels beside the flit on the two ``_vc`` wires.
+
+=================  ========  ==============================================
+flit bits          width     field
+=================  ========  ==============================================
+258:256            3         destination x
+261:259            3         destination y
+262                1         destination z (die)
+318:263            56        carried unchanged
+319                1         parity: the XOR of all 64 header bits is 0
+=================  ========  ==============================================
+
+The crosspoint never changes a flit. Data bits are not covered by parity.
+
+Routing
+-------
+
+Routing is dimension-ordered: x first, then y, then the vertical port, then
+the local port. The route is computed from the header while the flit is in
+the input register, using the core's copy of the configuration (own x, y and
+z, the mesh size, and the x direction).
+
+1. If destination x is above ``COLS_M1`` or destination y is above
+   ``ROWS_M1``, the route is illegal (the flit would leave the mesh).
+2. Else if destination x differs from own x, the flit goes east when
+   ``(dst_x > own_x) XOR X_WEST`` is 1, and west otherwise.
+3. Else if destination y differs from own y, it goes north when
+   ``dst_y > own_y``, and south otherwise.
+4. Else if destination z differs from own z, it goes to the vertical port.
+5. Else it goes to the local port.
+
+``X_WEST`` tells in which direction x rises. The upper die is the same
+crosspoint bonded face to face and flipped east to west, so on that die x
+rises towards its west port. Software sets ``X_WEST`` to 1 on the flipped
+die and gives each upper crosspoint the same x as the crosspoint below it.
+Then a flit that changes die continues without a planar hop, and planar
+routing on either die moves towards its target. Without the bit, lower
+column 2 would bond to a crosspoint that counts itself as column 5 of its
+own axis.
+
+A route is also illegal when:
+
+* it leaves through the port the flit came in on (a U-turn), including a
+  local flit addressed to this crosspoint;
+* it turns against dimension order: a flit that came in from the north or
+  south port needs an east or west hop, or a flit that came in from the
+  vertical port needs any planar hop.
+
+An illegal flit is dropped in the input register stage. Its channel's
+credit is returned upstream, the input's illegal-route count rises by one,
+and the sticky illegal bit of that input is set. The channel does not block:
+the next flit behind it is handled normally.
+
+A header whose parity fails is counted in the input's parity count and
+sticky parity bit. If its route is legal it is forwarded unchanged; if not,
+it is dropped and counted as illegal as well.
+
+Pipeline
+--------
+
+One flit per cycle per port. Edges are numbered from the rising edge at
+which the input register takes the flit. An uncontended flit is on the
+output pins after edge 4, so its pin-to-pin latency is 4 cycles.
+
+====  ==================================================  ===========================
+edge  stage                                               registers loaded
+====  ==================================================  ===========================
+1     input register (IR)                                  IR (valid, channel, flit)
+2     parity, route and legality from IR; write to the     head-of-line entry or macro
+      buffer macros, or bypass into a head-of-line entry;  word, route array, winner
+      allocator input stage picks a winner
+3     allocator output stage: one grant per output,        grant (input partition),
+      credit reserved at grant                             crossbar select, credit
+                                                           count (top)
+4     crossbar traversal from the granted entry            output register (OR)
+====  ==================================================  ===========================
+
+Input buffer
+~~~~~~~~~~~~
+
+Each planar and vertical input holds, per channel, 16 words in the buffer
+macros and ``HOL_DEPTH`` head-of-line entries in flip-flops. Its capacity
+per channel is ``16 + HOL_DEPTH`` flits (18 at ``HOL_DEPTH`` 2). The five
+``fakeregfile_64x64`` macros sit side by side in bits behind ``xp_sram`` and
+form one 64-word by 320-bit memory with one read port and one write port.
+Channel ``v`` owns words ``16v`` to ``16v+15``, used as a ring. The write
+mask is tied to all ones inside ``xp_sram``. The route of every word is kept
+beside the macros in a flop array (64 entries of 3 bits), because the macros
+hold exactly the 320 flit bits.
+
+Each channel keeps its flits in arrival order: the head-of-line entries hold
+the oldest flits and the macro ring holds the younger ones. In the cycle
+ending at an edge:
+
+* an entry leaves at that edge if it was granted at the previous edge;
+* a read issued at the previous edge lands if the channel has a free
+  head-of-line entry after the edge (counting the entry that leaves);
+  otherwise its data is discarded and the ring's read pointer does not move;
+* the flit in IR, if legal, bypasses into a head-of-line entry when its
+  channel's ring is empty after a landing read and an entry is free after
+  the edge; otherwise it is written to the ring;
+* one read is issued, for a channel whose ring holds words written before
+  this edge and which will have a free head-of-line entry after the next
+  edge if its pending request is granted. Channels take turns round robin.
+
+A read is therefore speculative: it is issued before the grant that frees
+its entry is known, and repeated if it could not land. A word is never read
+at the edge at which it is written. A backed-up channel still sends one flit
+per cycle, because a read lands at every edge at which a granted entry
+leaves.
+
+The local input has no macros. It holds 4 flop entries per channel,
+independent of ``HOL_DEPTH``, and returns a credit from its grant register
+(see Flow control).
+
+Allocator input stage
+~~~~~~~~~~~~~~~~~~~~~
+
+At every edge each input registers one winner: a channel, its entry and the
+entry's output port. The candidate of a channel is its oldest head-of-line
+entry (after the edge, landing and bypassed flits included) that is neither
+granted nor the pending request. The pending request is the winner of the
+previous edge unless it was cancelled. A channel is eligible when it has a
+candidate and the credit hint of the candidate's output and channel is set.
+The input picks among eligible channels round robin, and its pointer moves
+past the channel that it picks.
+
+The winner is a request to the allocator output stage in the following
+cycle. It is cancelled in that cycle when the previous winner was of the
+same channel and was refused (its grant bit is low). So an input may request
+its second entry before the first grant is known, and a channel's flits
+never overtake each other. A cancelled request is not a request; the
+refused entry becomes its channel's candidate again at the next edge.
+
+Allocator output stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each output has one arbiter over the (input, channel) pairs that can reach
+it: 5 inputs times 4 channels. An input request is eligible at an output when
+it names that output, is not cancelled, the output is out of its post-reset
+hold-off, and the output's outstanding count for that channel is below its
+limit (see Flow control). The arbiter grants the eligible pair that was
+granted least recently (a matrix arbiter; at reset the lower input number,
+then the lower channel number, has priority). A granted pair becomes the
+lowest. Only a grant changes the order, so a pair that requests every second
+cycle is still served. At most one grant per output and per input is made at
+each edge, because an input makes one request.
+
+The grant edge loads the input's grant bit, the output's crossbar select and
+channel, and the outstanding count. In the next cycle the input drives the
+granted entry's flit to the crossbar, the crossbar passes it to the output
+register, and the entry is freed at the next edge.
+
+Flow control
+------------
+
+Each output has one count per channel of the flits outstanding downstream.
+It starts at 0, rises by one at a grant and falls by one with each credit
+that the downstream input returns. A grant needs the count below
+``min(CREDIT_LIMIT[v], capacity)``, where the capacity is ``16 + HOL_DEPTH``
+for the planar and vertical outputs and 4 (the local device's buffer per
+channel) for the local output. Writing a limit during traffic never
+over-commits an input: a lower limit only stops grants until enough credits
+return, and a limit above the capacity is clamped. A limit of 0 stops the
+channel.
+
+A credit that arrives while the count is 0 is an error: it sets the output's
+sticky underflow bit and is ignored. A credit in the same cycle as a grant
+leaves the count unchanged.
+
+The credit hint that each input uses is the registered result of
+``count < limit`` for every output and channel, taken after each edge. It can
+be stale by one grant; the output stage check is the exact one.
+
+Each input returns one credit per channel per cycle at most, on one wire per
+channel. A planar or vertical input returns a credit when an entry leaves its
+head-of-line register and when it drops an illegal flit. Both can happen on
+one channel in one cycle, so each channel keeps a count of credits owed and
+sends one a cycle until it is zero. The credit wires are registered.
+
+The local input returns its credit at the grant edge, a cycle before the
+entry leaves, so its loop is 4 cycles: a device that sends in the cycle
+after a credit arrives gets one flit per cycle on one channel from the 4
+entries. Its illegal drops are credited as at the other inputs.
+
+The local output's capacity is 4 flits per channel, and the device must
+return a credit at the latest in the cycle after it takes a flit to keep one
+channel at full rate. Planar and vertical links run at full rate on one
+channel with credits returned within 16 cycles.
+
+Output register
+---------------
+
+Each output has a registered valid, channel and flit. When valid is low the
+channel and flit hold the last flit sent (they are unknown until the first
+flit after power-up). The output register is in the output's partition for
+the planar and vertical ports and in the top for the local port.
+
+Configuration and status (APB)
+------------------------------
+
+The APB4 register block runs on ``pclk``. Configuration is kept in ``pclk``
+registers and copied into the ``clk`` domain, where the routing reads it.
+Every configuration write, error-clear write and snapshot command runs one
+four-phase handshake: the ``pclk`` side holds the data, raises a request and
+holds ``pready`` low; the ``clk`` side sees the synchronized request rise,
+copies the configuration, clears the sticky bits named by the clear mask,
+takes the snapshot if one was asked, and raises its acknowledge; the write
+completes when the synchronized acknowledge is high, and the request then
+falls. The next such write waits (``pready`` low) until the acknowledge has
+fallen. Writes therefore stall while ``rst_n`` is asserted, and complete once
+the core is out of reset.
+
+Sticky error bits live in the ``clk`` domain and are read through two-flop
+synchronizers. Error counts (16 bits, saturating) live in the ``clk`` domain
+and are read from a snapshot that the handshake loads, so a read is never
+torn.
+
+After every core reset the ``clk`` side copies the configuration from the
+``pclk`` registers in the first cycle after reset, before any flit is
+routed. Software must not write the configuration in the cycles around the
+release of ``rst_n``.
+
+Clocks
+------
+
+============  ===============================  ==========================
+clock port    period                           use
+============  ===============================  ==========================
+``clk``       888.8 ps in ``func``, 10 ns in   all but the APB block
+              ``shift``
+``pclk``      10 ns in both modes              APB4 register block
+============  ===============================  ==========================
+
+The clocks are asynchronous. Every crossing goes through one of these
+schemes:
+
+==============================  ======================  =============================
+crossing                        direction               scheme
+==============================  ======================  =============================
+handshake request               ``pclk`` to ``clk``     two-flop synchronizer
+handshake acknowledge           ``clk`` to ``pclk``     two-flop synchronizer
+configuration, clear mask,      ``pclk`` to ``clk``     held data, loaded on the
+snapshot flag                                           synchronized request
+sticky error bits               ``clk`` to ``pclk``     two-flop synchronizer per bit
+error count snapshot            ``clk`` to ``pclk``     held data, read after the
+                                                        synchronized acknowledge
+core reset state                ``clk`` to ``pclk``     two-flop synchronizer
+``rst_n``, ``presetn``          outside to each domain  reset synchronizer
+==============================  ======================  =============================
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low, asserted
+asynchronously and released through two-flop reset synchronizers, which
+stay off the scan chains. The logic uses the synchronized reset
+synchronously. In ``scan_mode`` the synchronizers are bypassed. Data
+registers (flits) have no reset. The first rising ``clk`` edge at which the
+core logic leaves reset is the second one after ``rst_n`` rises; a flit
+presented on an input in the cycle before that edge is the first one
+accepted.
+
+``rst_n`` is the mesh's core reset and reaches both ends of every link.
+
+* While it is asserted no input accepts a flit, no credit is returned and
+  no output is valid. Flits inside the crosspoint are lost.
+* Every outstanding count, owed credit and buffer pointer restarts at 0, the
+  arbiters return to their reset order, the error counts, snapshot and
+  sticky bits clear, and the configuration copy is reloaded from the
+  ``pclk`` registers.
+* After reset ends, no output is granted for 4 cycles, so a partner whose
+  synchronizer releases a cycle later still takes the first flit.
+* The ``pclk`` registers keep their values. A configuration or snapshot
+  write in progress completes after the core leaves reset.
+
+``presetn`` alone:
+
+* The ``pclk`` registers return to their reset values and ``pready`` is low
+  until the synchronized reset ends. An access that starts in the first
+  cycle after ``presetn`` rises waits for that.
+* The core keeps its configuration copy, its counts and its sticky bits, so
+  traffic is not disturbed. The register block then reads back the reset
+  values of the configuration, which the core does not use until the next
+  configuration write or core reset.
+
+Test
+----
+
+``scan_mode`` is 1 in scan test. It bypasses the reset synchronizers. In
+``shift`` mode the tester drives ``clk`` at 100 MHz and holds ``scan_en``
+and ``scan_mode`` at 1. Scan flops are swapped in and stitched by location
+after the first placement; the RTL only declares the scan ports, with the
+outputs tied low in each partition. Chains stay in one clock domain and
+skip the synchronizers. Chain counts are 4 in ``xp_port``, 5 in
+``xp_vport`` and 10 in the top's own logic (9 on ``clk``, 1 on ``pclk``).
+
+The IEEE 1838 die wrapper register of ``xp_vport`` has one boundary cell on
+each of the 654 bond nets, between the bond pin and the input or output
+register. A cell holds a shift-capture flop and an update flop, both on
+``clk``. The cells form one chain from ``wrp_si`` to ``wrp_so``.
+
+=================  ==================================================
+control            effect
+=================  ==================================================
+``wrp_shift``      the chain shifts by one cell per ``clk`` edge
+``wrp_capture``    each cell captures the value at its functional input
+``wrp_update``     each update flop loads its cell's shift value
+``wrp_intest``     inputs of the core see the update flops (inward-facing)
+``wrp_extest``     bond outputs drive the update flops (outward-facing)
+=================  ==================================================
+
+With ``wrp_intest`` and ``wrp_extest`` low the boundary cells pass the
+functional signals, and the bond hop stays one cycle from flop to flop.
+
+Levels
+------
+
+=======================  ===========================  ==================================
+level                    instances                    contents
+=======================  ===========================  ==================================
+``xp_port``              ``u_port_n``, ``u_port_e``,  planar input (IR, route, five
+                         ``u_port_s``, ``u_port_w``   macros, route array, head-of-line
+                                                      entries, allocator input stage,
+                                                      credit return) and output register
+``xp_vport``             ``u_vport``                  the same for the vertical port,
+                                                      and the die wrapper register
+``xp_top``               top                          local port, crossbar, allocator
+                                                      output stage and counts, APB
+                                                      block, cluster bus registers,
+                                                      reset synchronizers, test control
+=======================  ===========================  ==================================
+
+A partition is instantiated without parameter overrides. Its port index
+comes in on ``cfg_port`` from constants in the top, so one netlist serves
+all four planar placements.
+
+The cluster buses pass through the top with one register stage each:
+``clu_rdata_in`` to ``clu_rdata_out`` (288 bits, southbound) and
+``clu_req_in`` to ``clu_req_out`` (96 bits, northbound). They carry their
+own qualifiers and are not reset.
