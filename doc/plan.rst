@@ -140,7 +140,11 @@ ending at an edge:
   the edge; otherwise it is written to the ring;
 * one read is issued, for a channel whose ring holds words written before
   this edge and which will have a free head-of-line entry after the next
-  edge if its pending request is granted. Channels take turns round robin.
+  edge if its pending request is granted. Channels that already have a free
+  entry go first, round robin among them; a channel that needs its pending
+  request's grant to have room is read only when no other channel waits.
+  This keeps every freed entry refilled within one edge, so no ring can
+  fill while its head-of-line entries wait for reads.
 
 A read is therefore speculative: it is issued before the grant that frees
 its entry is known, and repeated if it could not land. A word is never read
