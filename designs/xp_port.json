@@ -59,7 +59,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/xp_port.mk",
+    "config": "flow/xp_port.tcl",
     "sdc": [
       "constraints/xp_port_func.sdc"
     ]

@@ -60,7 +60,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/xp_vport.mk",
+    "config": "flow/xp_vport.tcl",
     "sdc": [
       "constraints/xp_vport_func.sdc"
     ]

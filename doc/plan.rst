@@ -247,8 +247,9 @@ registers and copied into the ``clk`` domain, where the routing reads it.
 Every configuration write, error-clear write and snapshot command runs one
 four-phase handshake: the ``pclk`` side holds the data, raises a request and
 holds ``pready`` low; the ``clk`` side sees the synchronized request rise,
-copies the configuration, clears the sticky bits named by the clear mask,
-takes the snapshot if one was asked, and raises its acknowledge; the write
+copies the configuration if the write was to a configuration register,
+clears the sticky bits named by the clear mask, takes the snapshot if one
+was asked, and raises its acknowledge; the write
 completes when the synchronized acknowledge is high, and the request then
 falls. The next such write waits (``pready`` low) until the acknowledge has
 fallen. Writes therefore stall while ``rst_n`` is asserted, and complete once
@@ -288,7 +289,6 @@ snapshot flag                                           synchronized request
 sticky error bits               ``clk`` to ``pclk``     two-flop synchronizer per bit
 error count snapshot            ``clk`` to ``pclk``     held data, read after the
                                                         synchronized acknowledge
-core reset state                ``clk`` to ``pclk``     two-flop synchronizer
 ``rst_n``, ``presetn``          outside to each domain  reset synchronizer
 ==============================  ======================  =============================
 
@@ -299,10 +299,11 @@ Resets
 asynchronously and released through two-flop reset synchronizers, which
 stay off the scan chains. The logic uses the synchronized reset
 synchronously. In ``scan_mode`` the synchronizers are bypassed. Data
-registers (flits) have no reset. The first rising ``clk`` edge at which the
-core logic leaves reset is the second one after ``rst_n`` rises; a flit
-presented on an input in the cycle before that edge is the first one
-accepted.
+registers (flits) have no reset. The synchronized reset releases at the
+second rising ``clk`` edge after ``rst_n`` rises, so the first edge at which
+the core logic acts is the third one. A flit presented on an input in the
+cycle before that edge is the first one accepted; one presented earlier is
+ignored.
 
 ``rst_n`` is the mesh's core reset and reaches both ends of every link.
 

@@ -19,8 +19,9 @@ module xp_output
       tx_valid <= xb_in_valid;
   end
 
+  // A flit still in the crossbar when the reset arrives must not reach the pins.
   always_ff @(posedge clk) begin
-    if (xb_in_valid) begin
+    if (rst_n && xb_in_valid) begin
       tx_vc <= xb_in_vc;
       tx_flit <= xb_in_flit;
     end
