@@ -169,8 +169,10 @@ The input picks among eligible channels round robin, and its pointer moves
 past the channel that it picks.
 
 The winner is a request to the allocator output stage in the following
-cycle. It is cancelled in that cycle when the previous winner was of the
-same channel and was refused (its grant bit is low). So an input may request
+cycle. It is cancelled in that cycle when the previous winner was a live
+request (not itself cancelled) of the same channel and was refused (its
+grant bit is low). A cancelled winner does not cancel the next one, or one
+refusal would silence the channel for good. So an input may request
 its second entry before the first grant is known, and a channel's flits
 never overtake each other. A cancelled request is not a request; the
 refused entry becomes its channel's candidate again at the next edge.
