@@ -52,9 +52,10 @@ channel in one cycle
 a buffer word written and read at one edge     never happens; the read waits an edge
 a bypassing flit and a landing read on one     the landing (older) flit is placed first
 channel at one edge
-an APB configuration write during traffic      routing uses the new copy from the edge
-                                               after the handshake's load; flits already
-                                               routed keep their routes
+an APB configuration write during traffic      routing uses the new copy from the second
+                                               edge after the handshake's load (each input
+                                               registers it); flits already routed keep
+                                               their routes
 a lower credit limit during traffic            no grant until the count is below it
 ``rst_n`` alone                                see the specification's Resets section
 ``presetn`` alone                              see the specification's Resets section

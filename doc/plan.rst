@@ -207,15 +207,19 @@ for the planar and vertical outputs and 4 (the local device's buffer per
 channel) for the local output. Writing a limit during traffic never
 over-commits an input: a lower limit only stops grants until enough credits
 return, and a limit above the capacity is clamped. A limit of 0 stops the
-channel.
+channel. The arbiters read a registered compare of the count against the
+limit, so a new limit holds from the edge after the one that loads the
+core's copy.
 
 A credit that arrives while the count is 0 is an error: it sets the output's
 sticky underflow bit and is ignored. A credit in the same cycle as a grant
 leaves the count unchanged.
 
-The credit hint that each input uses is the registered result of
-``count < limit`` for every output and channel, taken after each edge. It can
-be stale by one grant; the output stage check is the exact one.
+The credit hint that each input uses is the same registered compare,
+``count < min(limit, capacity)`` for every output and channel, taken from
+the count after each edge. The input stage reads it one cycle later than the
+output stage, so it can be stale by one grant; the output stage check is the
+exact one.
 
 Each input returns one credit per channel per cycle at most, on one wire per
 channel. A planar or vertical input returns a credit when an entry leaves its

@@ -75,6 +75,8 @@ module xp_allocator
   end
 
   // ARBITERS
+  logic [PORT_N*VC_N-1:0]        credit_ok_next;
+  logic [PORT_N*VC_N-1:0]        credit_ok_q;
   logic [PORT_N-1:0][REQ_N-1:0]  arb_req;
   logic [PORT_N-1:0][REQ_N-1:0]  arb_grant;
   logic [PORT_N-1:0][VC_N-1:0]   below_bound;
@@ -86,7 +88,7 @@ module xp_allocator
           arb_req[o][s*VC_N+v] = live[slot_input(o, s)]
                                & (req_port[slot_input(o, s)] == PORT_W'(o))
                                & (req_vc[slot_input(o, s)] == VC_W'(v))
-                               & below_bound[o][v];
+                               & credit_ok_q[o*VC_N+v];
         end
       end
     end
@@ -157,14 +159,13 @@ module xp_allocator
   end
 
   // OUTSTANDING COUNTS
-  // The arbiters compare the count flops with the limit copy directly, so a
-  // new limit holds from the edge that loads it. The hint for the inputs is
-  // registered instead, and its three next-state compares come from flops
-  // only, so the late grant and the credit pins just pick one of them.
+  // The arbiters read the registered compare (the same flops as the inputs'
+  // hint), which keeps the limit compare out of the one-cycle allocator loop.
+  // A new limit therefore holds from the edge after the one that loads it.
+  // The three next-state compares come from flops only, so the late grant
+  // and the credit pins just pick one of them.
   logic [PORT_N-1:0][VC_N-1:0][COUNT_W-1:0] count_q;
   logic [PORT_N-1:0][VC_N-1:0][COUNT_W-1:0] count_next;
-  logic [PORT_N*VC_N-1:0]                   credit_ok_next;
-  logic [PORT_N*VC_N-1:0]                   credit_ok_q;
   logic [PORT_N-1:0][VC_N-1:0]              underflow;
 
   logic [PORT_N-1:0][VC_N-1:0][COUNT_W-1:0] bound;

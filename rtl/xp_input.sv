@@ -86,6 +86,28 @@ module xp_input
   always_ff @(posedge clk)
     ir_flit <= rx_flit;
 
+  // CONFIGURATION REGISTER
+  // The configuration comes from the centre of the tile, so it is taken into
+  // a local register first. Routing then uses a new configuration one edge
+  // after the top's copy changes.
+  logic [PORT_W-1:0]  port_q;
+  logic [COORD_W-1:0] x_q;
+  logic [COORD_W-1:0] y_q;
+  logic               z_q;
+  logic               x_west_q;
+  logic [COORD_W-1:0] cols_m1_q;
+  logic [COORD_W-1:0] rows_m1_q;
+
+  always_ff @(posedge clk) begin
+    port_q <= cfg_port;
+    x_q <= cfg_x;
+    y_q <= cfg_y;
+    z_q <= cfg_z;
+    x_west_q <= cfg_x_west;
+    cols_m1_q <= cfg_cols_m1;
+    rows_m1_q <= cfg_rows_m1;
+  end
+
   // ROUTE AND LEGALITY
   logic [COORD_W-1:0] dst_x;
   logic [COORD_W-1:0] dst_y;
@@ -104,20 +126,20 @@ module xp_input
   assign dst_z = ir_flit[DST_Z_BIT];
 
   always_comb begin
-    if (dst_x != cfg_x)
-      ir_route = ((dst_x > cfg_x) ^ cfg_x_west) ? PORT_EAST : PORT_WEST;
-    else if (dst_y != cfg_y)
-      ir_route = (dst_y > cfg_y) ? PORT_NORTH : PORT_SOUTH;
-    else if (dst_z != cfg_z)
+    if (dst_x != x_q)
+      ir_route = ((dst_x > x_q) ^ x_west_q) ? PORT_EAST : PORT_WEST;
+    else if (dst_y != y_q)
+      ir_route = (dst_y > y_q) ? PORT_NORTH : PORT_SOUTH;
+    else if (dst_z != z_q)
       ir_route = PORT_VERT;
     else
       ir_route = PORT_LOCAL;
   end
 
-  assign outside_mesh = (dst_x > cfg_cols_m1) | (dst_y > cfg_rows_m1);
-  assign u_turn = (ir_route == cfg_port);
-  assign against_order = (((cfg_port == PORT_NORTH) | (cfg_port == PORT_SOUTH)) & (dst_x != cfg_x))
-                       | ((cfg_port == PORT_VERT) & (ir_route != PORT_LOCAL));
+  assign outside_mesh = (dst_x > cols_m1_q) | (dst_y > rows_m1_q);
+  assign u_turn = (ir_route == port_q);
+  assign against_order = (((port_q == PORT_NORTH) | (port_q == PORT_SOUTH)) & (dst_x != x_q))
+                       | ((port_q == PORT_VERT) & (ir_route != PORT_LOCAL));
   assign ir_legal = ~outside_mesh & ~u_turn & ~against_order;
   assign keep = ir_legal ? ir_hot : '0;
   assign drop = ir_legal ? '0 : ir_hot;

@@ -1,0 +1,360 @@
+Timing budgets
+==============
+
+The crosspoint runs ``clk`` at 888.8 ps and is closed at SS (0.63 V, 100 C)
+with 25 ps of setup uncertainty, 10 ps of hold uncertainty and derates of 5%
+early and late on cells and nets. The register file macros have a typical
+view only and carry 10%. At every port of the top the specification fixes
+the share of the period that lies outside the tile. Inside the tile, each
+path that crosses a partition boundary is shared between the top and the
+partitions, and this note records how we split those paths.
+
+These are the first budgets. They rest on the floorplan's wire lengths, on a
+wire delay per micron taken from the kit's Liberty and RC data, and on the
+first synthesis of each level. The column for boundary slack after flat
+timing stays empty until the flat run across both levels at SS and FF. We
+then set the budgets once more and record the new set beside this one.
+
+Rules
+-----
+
+* A budget is an input or output delay counted from the mean clock arrival
+  at the level's registers. Before the clock tree this is the ideal edge,
+  and after it the register that the constraints pick as reference pin.
+* Hold is checked with no input or output delay.
+* Every input is driven by ``BUFx4_ASAP7_75t_R``, the clocks included.
+  Outputs of the planar links and cluster buses carry 10 fF, and all other
+  outputs 5 fF. In ``xp_port`` the link outputs carry 10 fF.
+* A path that crosses a boundary has 863.8 ps, the period less the setup
+  uncertainty. Where it runs from one partition through the top into
+  another, the three shares add up to 863.8 ps. The top's share is then the
+  sending partition's output delay less what the receiving partition keeps.
+* In scan shift (``clk`` at 10 ns) the top holds every port to 50% of its
+  clock. The partitions hold every port to 60%, which covers half outside
+  the tile and a tenth for the top's wiring. The bond nets stay at 50%,
+  because they reach their terminals through one via.
+
+Floorplan distances
+-------------------
+
+The tile is about 255 um square. The four ``xp_port`` instances fill the
+corner quadrants (about 79 x 86 um), and a cross between them holds
+``xp_vport`` in the north arm and the crossbar, arbiters and credit counts
+where the arms meet. Every link, crossbar and allocator pin of ``xp_port``
+lies on its horizontal inner edge, the crossbar and allocator pins at the
+end toward the vertical arm. We use these lengths:
+
+====================================================  =========  ==========================
+route                                                 length     note
+====================================================  =========  ==========================
+north link to ``u_port_n``, from the tile's edge       185 um     86 um of it unbuffered M7
+                                                                  over ``xp_vport``
+partition pin to the center logic, farthest instance   130 um     each way
+center (configuration copy, reset synchronizer,        130 um     these are placed by the
+error counts) to a partition pin                                  center
+test pins (``scan_*``) to a partition pin              255 um     across the tile
+wrapper pins (``wrp_*``) to ``xp_vport``               60 um      pins beside the bond
+                                                                  window
+``xp_vport``'s ``tx_credit`` to the credit counts      60 um
+====================================================  =========  ==========================
+
+The pin plan puts the link pins at the outer end of the edge, which can
+stretch the north link to between 210 and 250 um. That costs 20 to 50 ps
+more, which the top's share of the link input still covers.
+
+Wire delay
+----------
+
+Each layer's resistance and capacitance come from the platform's extraction
+settings. A repeated stage of length L costs the delay of
+``BUFx8_ASAP7_75t_R`` (RVT, SS, input slew 20 to 40 ps) into the wire and
+the next buffer's 0.80 fF, plus the wire's Elmore delay
+r L (c L / 2 + 0.80 fF). With kOhm and fF the products come out in ps.
+
+=====  ==========  ==========  ================================  ========  ===========
+layer  r (ohm/um)  c (fF/um)   stage of 100 um (buffer + wire)   ps/um     with derate
+=====  ==========  ==========  ================================  ========  ===========
+M5     19.3        0.172       64.0 + 1.93 x 9.38 = 82.1 ps      0.82      0.86
+M6     11.9        0.176       61.4 + 1.19 x 9.61 = 72.8 ps      0.73      0.76
+M7     12.5        0.147       57.2 + 1.25 x 8.15 = 67.4 ps      0.67      0.71
+=====  ==========  ==========  ================================  ========  ===========
+
+Longer stages save little (0.63 ps/um on M7 at 160 um) and let the slew
+pass 70 ps, and ``BUFx4_ASAP7_75t_R`` costs about a quarter more per micron.
+We use 0.76 ps/um for every route of the top, since its east-west wiring in
+the arms runs on M6, and 0.86 ps/um inside a partition.
+
+No buffer can stand over ``xp_vport``, so the north link's first 86 um are
+one M7 segment of 1.08 kOhm and 12.6 fF:
+
+* Inbound, the outside ``BUFx4_ASAP7_75t_R`` drives it into a
+  ``BUFx8_ASAP7_75t_R``. That is 60.2 ps of cell delay at 13.4 fF and
+  1.08 x (6.3 + 0.8) = 7.7 ps of wire, or 71 ps with derate.
+* Outbound, a ``BUFx8_ASAP7_75t_R`` drives it and the 10 fF outside load.
+  That is 62.5 ps and 1.08 x (6.3 + 10) = 17.6 ps, or 84 ps with derate.
+
+For logic we count a register's clock to output as 110 ps, a setup as
+45 ps and a gate as 30 ps, all at SS with derate.
+
+Top level
+---------
+
+The top's budgets are the specification's shares, taken as they stand. All
+ports but APB, chain 30 and ``presetn`` are on ``clk``.
+
+==================  =====================================  ===========  ===========  ======  ============================
+interface           ports                                  budget (ps)  % of period  load    boundary slack after flat
+                                                                                              timing
+==================  =====================================  ===========  ===========  ======  ============================
+planar links        ``n_*``, ``e_*``, ``s_*``, ``w_*``     488.8        55           10 fF
+bond nets           ``z_*``                                444.4        50           5 fF
+local port          ``loc_*``                              400.0        45           5 fF
+cluster buses       ``clu_*``                              444.4        50           10 fF
+APB (``pclk``)      ``apb_*``                              5000         50           5 fF
+scan                ``scan_en``, ``scan_mode``, chains     444.4        50           5 fF
+                    0 to 29 of ``scan_in``, ``scan_out``
+scan chain 30       ``scan_in[30]``, ``scan_out[30]``      5000         50           5 fF
+(``pclk``)
+die wrapper         ``wrp_*``                              444.4        50           5 fF
+resets              ``rst_n``, ``presetn``                 none         none
+==================  =====================================  ===========  ===========  ======  ============================
+
+Every input and output has the budget of its row, and a delay of 0 ps for
+hold. The resets have a delay of 0 ps, and each path from them is bounded to
+one period of its clock (888.8 ps and 10 ns). In scan shift every port has
+5000 ps.
+
+Inside the tile a planar link has 375 ps (863.8 less 488.8). At the north
+link's input the top takes 146 ps to bring the flit to ``u_port_n`` (71 ps
+over ``xp_vport`` and 99 um at 0.76 ps/um), and keeps 231 ps by the
+partition's budget. At the link output it takes 159 ps (99 um, then 84 ps
+over ``xp_vport``) and keeps 201 ps. The top's own link paths (credits into
+the counts at the center) took about 200 ps after the outside share at the
+first synthesis with ideal wires, and the route from the north edge to the
+center adds about 100 ps.
+
+Partition ``xp_port``
+---------------------
+
+One set of budgets serves all four placements. The link budgets are set for
+``u_port_n``'s route and the center budgets for the farthest instance, so
+the nearer placements only gain. "Keeps" is what the partition has of the
+863.8 ps, and "used" is what its first synthesis took of that with ideal
+wires (its own logic, the ``BUFx4_ASAP7_75t_R`` at each input and the
+setup). "Top" is the top's share and "top needs" its estimate.
+
+====================  ==================================  ======  =====  =====  =====  =====  =====  ============
+interface             ports                               budget  share  keeps  used   top    top    boundary
+                                                          (ps)    (%)                         needs  slack after
+                                                                                                     flat timing
+====================  ==================================  ======  =====  =====  =====  =====  =====  ============
+link input            ``rx_valid``, ``rx_vc``,            720     81.0   143.8  108    231    146
+                      ``rx_flit``
+link output           ``rx_credit``, ``tx_valid``,        690     77.6   173.8  112    201    159
+                      ``tx_vc``, ``tx_flit``
+crossbar output       ``xb_out_flit``                     420     47.3   443.8  264    321    313
+crossbar input        ``xb_in_flit``                      765     86.1   98.8   76
+crossbar control      ``xb_in_valid``, ``xb_in_vc``       450     50.6   413.8  304    450    184
+allocator request     ``sa_req_valid``, ``sa_req_vc``,    740     83.3   123.8  103    651    684
+                      ``sa_req_port``
+allocator grant       ``sa_grant``                        775     87.2   88.8   67
+credit hint           ``sa_credit_ok``                    280     31.5   583.8  456    280    235
+configuration         ``cfg_*``                           250     28.1   613.8  611    250    234
+errors                ``err_parity``, ``err_illegal``     650     73.1   213.8  99     650    350
+reset                 ``rst_n``                           450     50.6   413.8  313    450    368
+scan inputs           ``scan_en``, ``scan_in``            655     73.7   208.8  210    211    244
+scan outputs          ``scan_out``                        715     80.4   148.8  110    271    244
+====================  ==================================  ======  =====  =====  =====  =====  =====  ============
+
+For the links and the scan ports the top's share is what is left after the
+outside share of 488.8 ps or 444.4 ps. The scan chains are not stitched yet,
+so their used figures are estimates. In scan shift every port has
+6000 ps.
+
+Link input
+  Outside the tile 488.8 ps. The top needs 71 ps over ``xp_vport`` and
+  99 um at 0.76 ps/um (75 ps), so the flit reaches the pin at 635 ps. The
+  input register sits at the pins, and the partition used 108 ps. At
+  720 ps the partition keeps a third more than it used, and the top 85 ps
+  more than its estimate.
+
+Link output
+  The output register drives the pins, 112 ps at the first synthesis. The
+  top needs 75 ps to reach ``xp_vport`` and 84 ps over it, so 690 ps leaves
+  it 42 ps of margin and the partition 62 ps.
+
+Crossbar
+  One cycle from the granted head-of-line entry in one partition, through
+  the top's crossbar, to the output register of another. The sending side
+  is a select register that fans out to 320 multiplexers of eight entries:
+  264 ps at the first synthesis, and about 390 ps in an earlier one, so it
+  keeps 443.8 ps. The top needs 2 x 130 um at 0.76 ps/um (198 ps) and the
+  crossbar's multiplexer (115 ps at its first synthesis, measured between
+  the partitions' pins). The receiving side has only a pin buffer and the
+  output register's enable, 76 ps, and keeps 98.8 ps. The three shares are
+  443.8, 321.2 and 98.8 ps.
+
+Crossbar control
+  ``xb_in_valid`` and ``xb_in_vc`` come from registers at the center (85 ps
+  to the pin with ideal wires, 184 ps with 130 um). In the partition the
+  valid bit enables 322 output register bits, which took 304 ps.
+
+Allocator loop
+  One cycle from the winner register through the top's arbiter back to the
+  grant register of the same partition, budgeted for the farthest instance.
+  The winner leaves at 103 ps and the grant took 67 ps to its register,
+  so the partition sides keep 123.8 and 88.8 ps. The top's share is
+  740 - 88.8 = 651.2 ps. Its arbiter took 486 ps from pin to pin at the
+  first synthesis, and 2 x 130 um of wire add 198 ps, which makes 684 ps.
+  The loop as a whole needs 853 ps of 863.8 ps.
+
+Credit hint
+  Registered beside the counts at the center: 136 ps to the pin with ideal
+  wires and 99 ps of wire. In the partition it selects each channel's
+  eligibility and feeds the round robin over the channels, 456 ps.
+
+Configuration
+  The configuration copy reaches the pin in 135 ps with ideal wires, 234 ps
+  with 130 um. In the partition it feeds the route and legality logic in the
+  same cycle as the input register, which took 611 ps. Both sides are nearly
+  full.
+
+Errors
+  ``err_parity`` and ``err_illegal`` leave registers (99 ps). The top needs
+  up to 99 ps of wire and about 250 ps for the saturating count and the
+  sticky bit, so most of the cycle goes to the top.
+
+Reset
+  ``rst_n`` is the top's synchronized core reset, used synchronously. The
+  synchronizer's register reaches the pin in 269 ps with ideal wires across
+  its fan-out, and 368 ps with 130 um. The partition's reset logic took
+  313 ps.
+
+Scan
+  ``scan_en`` and ``scan_in`` have 444.4 ps outside the tile. The top needs
+  255 um at 0.76 ps/um and two buffers (244 ps), and the partition a tree to
+  about 3,600 scan enables and their setup (about 210 ps). That is 35 ps
+  more than the period, so the top is given 211 ps and the partition 208.8.
+  It matters only where the layout flow leaves ``scan_en`` open, because
+  sign-off holds it at 0 in functional mode and times it at 10 ns in scan
+  shift.
+
+Partition ``xp_vport``
+----------------------
+
+``xp_vport`` takes the center budgets of ``xp_port`` unchanged, so the
+top's crossbar and arbiter meet one set of numbers from every input. It is
+nearer the center than any ``xp_port``, so these budgets are conservative
+for it. Its own interfaces:
+
+====================  ==================================  ======  =====  =====  =====  =====  =====  ============
+interface             ports                               budget  share  keeps  used   top    top    boundary
+                                                          (ps)    (%)                         needs  slack after
+                                                                                                     flat timing
+====================  ==================================  ======  =====  =====  =====  =====  =====  ============
+bond input            ``z_rx_valid``, ``z_rx_vc``,        444.4   50.0   419.4  151    0      0
+                      ``z_rx_flit``, ``z_tx_credit``
+bond output           ``z_rx_credit``, ``z_tx_valid``,    444.4   50.0   419.4  172    0      0
+                      ``z_tx_vc``, ``z_tx_flit``
+credits to the top    ``tx_credit``                       595     66.9   268.8  99     595    300
+wrapper controls      ``wrp_shift``, ``wrp_capture``,     550     61.9   313.8  291    106    96
+                      ``wrp_update``, ``wrp_intest``,
+                      ``wrp_extest``, ``wrp_si``
+wrapper output        ``wrp_so``                          615     69.2   248.8  101    171    96
+====================  ==================================  ======  =====  =====  =====  =====  =====  ============
+
+The center interfaces used, at the same synthesis: crossbar output 262,
+crossbar input 67, crossbar control 337, allocator request 100, allocator
+grant 62, credit hint 480, configuration 589, errors 99 and reset 386 ps.
+
+Bond nets
+  The bond terminals are top-level M7 pins over ``xp_vport``, each joined
+  to its pin by one via. The top adds nothing, so the partition's budget is
+  the top's 50% in both modes, with the same driver and a load of 5 fF.
+
+Credits to the top
+  ``tx_credit`` leaves a register (99 ps). The top needs 60 um of wire
+  (46 ps) and the count and hint update at the center (about 250 ps).
+
+Die wrapper
+  The outside share is 444.4 ps. With the wrapper's pins on the north edge
+  beside the bond window, the top needs about 96 ps. The capture and update
+  enables of the 654 boundary cells took 291 ps at the first synthesis.
+
+Exceptions and held inputs
+--------------------------
+
+==========================================  ========================  =========================================
+constraint                                  modes                     reason
+==========================================  ========================  =========================================
+``scan_en`` held at 0                       functional                normal operation (a layout flow may
+                                                                      leave it open with ``scan_free``)
+``scan_en`` held at 1                       scan shift                flops take their scan inputs
+``scan_mode`` held at 0 and 1 (top)         functional, scan shift    the reset synchronizers' bypass and the
+                                                                      clock gates follow it
+``rst_n``, ``presetn`` held at 1 (top)      scan shift                the tester holds both resets inactive
+``wrp_intest``, ``wrp_extest`` held at 0    functional, scan shift    each joins an input budget to a bond
+and 1                                                                 output budget through one multiplexer
+``set_max_delay`` from ``rst_n`` (888.8     functional                asynchronous assertion, synchronized
+ps) and ``presetn`` (10 ns), hold cut                                 release
+``set_max_delay`` between ``clk`` and       both                      two-flop synchronizers and held data
+``pclk`` (one ``clk`` period), hold cut                               behind a synchronized strobe
+10% derate on ``fakeregfile_64x64``         both                      typical view only
+==========================================  ========================  =========================================
+
+Holding the wrapper's test selects at 1 in scan shift times the paths
+through the update flops at the tester's clock, so every path of the
+boundary cells is timed in one of the two modes.
+
+Reading the constraints
+-----------------------
+
+Each level has ``constraints/LEVEL_func.sdc`` and
+``constraints/LEVEL_shift.sdc``, which set the mode and the period and read
+the level's shared file. Three global variables change what they set:
+
+* ``scan_free``: set by a layout flow before it reads the functional
+  constraints, so that ``scan_en`` stays open. ``scan_mode`` stays held.
+  A flow that repairs hold with the scan shift constraints instead needs
+  no variable.
+* ``skip_driving_cells``: set when a partition's timing views are written.
+  The view would otherwise count the input driver into every arc.
+* ``clock_tree_built``: set after the clock tree, before the constraints
+  are read again. The clocks are then propagated and the budgets count from
+  the register nearest the mean arrival.
+
+The functional constraints release every value that the scan shift
+constraints hold, so both can be read in turn in one session. The
+constraints source the sign-off command's helper for the mean arrival from
+``/opt/signoff``, so synthesis must be allowed to read that folder.
+
+What was checked
+----------------
+
+We read each of the six files in OpenROAD against the first synthesized
+netlist of its level (the top with the partitions as views written from
+those netlists), in functional mode with and without ``scan_free`` and in
+scan shift. ``check_setup -verbose`` reported nothing for the partitions,
+and no name matched nothing. At the top it reported only the 21 scan
+outputs of the partitions, which are tied low until the chains are
+stitched. The early sign-off run passed its constraint checks at every
+level, ``xp_port`` and ``xp_vport`` with the port budgets of this note added
+to a copy of their configuration. Slack at the boundaries after layout was
+not judged here.
+
+Risks
+-----
+
+* The allocator loop needs 853 ps of 863.8 ps, and the top's share is 33 ps
+  short of its estimate. The arbiter's worst path starts at the credit limit
+  register (626 ps to the grant pin with ideal wires), so taking the exact
+  count compare off the loop is the first remedy.
+* The configuration inputs fill both sides. A register of the
+  configuration in each partition would take them off the route stage, but
+  routing would then use a new configuration one edge later than the
+  specification states.
+* The crossbar's select fan-out in the sending partition moved between
+  264 and 390 ps from one synthesis to the next. Copies of the select
+  register per slice of the flit would keep it inside its share.
+* The scan inputs of the partitions are 35 ps short in functional mode with
+  ``scan_en`` open, which costs the flow repair effort only.
