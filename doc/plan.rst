@@ -237,6 +237,23 @@ return a credit at the latest in the cycle after it takes a flit to keep one
 channel at full rate. Planar and vertical links run at full rate on one
 channel with credits returned within 16 cycles.
 
+Rules settled by the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two protocol models (:doc:`models`) needed these points fixed, and the
+RTL follows them.
+
+* The pending request that a speculative read counts on is the request of
+  the cycle that ends at the issuing edge.
+* A read is issued only for ring words present after that edge's landing
+  read and before that edge's write.
+* An underflow is judged on the count before the edge, so a credit that
+  meets a count of 0 is ignored even in a grant's cycle, and the grant
+  still raises the count.
+* An owed credit of an edge is on the wire in the following cycle.
+* A partner that leaves reset one cycle late receives no flit and returns
+  no credit in that cycle, because the sender waits 4 edges.
+
 Output register
 ---------------
 
