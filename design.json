@@ -89,11 +89,13 @@
   "spec": "doc/plan.rst",
   "model": "tb/xp_ref_model.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "xp_port",
+    "xp_vport"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/xp_top.mk",
+    "config": "flow/xp_top.tcl",
     "sdc": [
       "constraints/xp_top_func.sdc"
     ]

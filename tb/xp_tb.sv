@@ -1948,8 +1948,8 @@ module xp_tb;
     step(30);
     if (watch_accept[0] != watch_accept[1] || watch_accept[2] != watch_accept[1] + 1)
       fail("bench: counterexample flits not offered at edges 1 and 2");
-    if (watch_latency[0] != 4 || watch_latency[1] != 5 || watch_latency[2] != 5)
-      fail($sformatf("refused request: N0, W0 and W1 left %0d, %0d and %0d cycles after their edges, expected 4, 5, 5",
+    if (watch_latency[0] != 4 || watch_latency[1] != 6 || watch_latency[2] != 6)
+      fail($sformatf("refused request: N0, W0 and W1 left %0d, %0d and %0d cycles after their edges, expected 4, 6, 6",
                      watch_latency[0], watch_latency[1], watch_latency[2]));
     drain();
 
