@@ -33,7 +33,8 @@ endef
 # Each stage starts from the database of the one before and writes its own (odb and DEF). It is redone when the
 # content of its inputs or its command changes. A stage is: name, the stage before, its own scripts.
 layout_env = env LEVEL=$(1) RESULTS=$(BUILD)/$(1) THREADS=$(THREADS) KIT=$(KIT) SCRIPTS=scripts \
-  LEFS="$(LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" SDC=$(call sdc,$(1)) NETLIST=$(BUILD)/$(1)/synth.v
+  LEFS="$(LEFS)" LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" SDC=$(call sdc,$(1)) NETLIST=$(BUILD)/$(1)/synth.v \
+  DONT_USE="$(or $(DONT_USE.$(1)),$(DONT_USE))"
 stage_input = $(if $(filter synth,$(2)),synth.v,$(2).odb)
 
 define stage_rule
@@ -54,14 +55,80 @@ $(1)-picture: $(1)-place
 $(1): $(1)-picture
 endef
 
+# GDS AND VIEWS
+# The GDS merges the kit's cell layouts into the routed DEF. Each timing view is written in a session of its own,
+# with only its corner loaded, and the slow one also writes the LEF abstract.
+STREAM := klayout -zz
+LIBS.slow := $(LIBS_SS)
+LIBS.typical := $(LIBS_TT)
+LIBS.fast := $(LIBS_FF)
+
+define view_rule
+.PHONY: $(1)-view-$(2)
+$(1)-view-$(2): $(1)-route
+	@$(STAMP) $(BUILD)/$(1)/view_$(2).stamp --in $(BUILD)/$(1)/final.odb $$(call sdc,$(1)) flow/common.tcl flow/views.tcl \
+	  --out $(BUILD)/$(1)/$(1)_$(2).lib -- \
+	  $$(call layout_env,$(1)) CORNER=$(2) LIBS="$(LIBS.$(2))" $(LAYOUT) -log $(BUILD)/$(1)/logs/view_$(2).log flow/views.tcl
+endef
+
+define finish_rule
+.PHONY: $(1)-gds $(1)-finish
+$(1)-gds: $(1)-route
+	@$(STAMP) $(BUILD)/$(1)/gds.stamp --in $(BUILD)/$(1)/final.def flow/gds.py --out $(BUILD)/$(1)/final.gds -- \
+	  env TOP=$(1) TECH=$(KIT_TECH) LEFS="$(LEFS)" CELL_GDS="$(CELL_GDS)" EMPTY_CELLS="$(EMPTY_CELLS)" \
+	  DEF=$(BUILD)/$(1)/final.def OUT=$(BUILD)/$(1)/final.gds $(STREAM) -r flow/gds.py
+$(1)-finish: $(1)-gds $(1)-view-slow $(1)-view-typical $(1)-view-fast
+$(1): $(1)-finish
+endef
+
 $(foreach level,$(LEVELS),\
   $(eval $(call synth_rule,$(level)))\
   $(eval $(call stage_rule,$(level),floorplan,synth,flow/pins.tcl scripts/scan_swap.tcl))\
   $(eval $(call stage_rule,$(level),pdn,floorplan,))\
   $(eval $(call stage_rule,$(level),place,pdn,flow/figures.tcl scripts/scan_stitch.tcl))\
+  $(eval $(call stage_rule,$(level),cts,place,flow/figures.tcl))\
+  $(eval $(call stage_rule,$(level),route,cts,flow/figures.tcl))\
+  $(eval $(call view_rule,$(level),slow))\
+  $(eval $(call view_rule,$(level),typical))\
+  $(eval $(call view_rule,$(level),fast))\
+  $(eval $(call finish_rule,$(level)))\
   $(eval $(call picture_rule,$(level))))
 
 $(eval $(call synth_rule,xp_top))
+
+# TILE
+# The top is laid out with its partitions as placed blocks. Each is read from its final LEF and slow timing view
+# where those exist, else from an abstract and a view written from its placement.
+tile_view = $(firstword $(wildcard $(BUILD)/$(1)/$(1)$(2)) $(BUILD)/xp_top/abstracts/$(1)$(2))
+TILE_LEFS := $(foreach part,$(BOXES.xp_top),$(call tile_view,$(part),.lef))
+TILE_VIEWS := $(TILE_LEFS) $(foreach part,$(BOXES.xp_top),$(call tile_view,$(part),_slow.lib))
+
+define abstract_rule
+.PHONY: xp_top-abstract-$(1)
+xp_top-abstract-$(1): $(1)-place
+	@mkdir -p $(BUILD)/xp_top/abstracts $(BUILD)/xp_top/logs
+	@$(STAMP) $(BUILD)/xp_top/abstracts/$(1).stamp --in $(BUILD)/$(1)/place.odb $$(call sdc,$(1)) flow/abstract.tcl \
+	  --out $(BUILD)/xp_top/abstracts/$(1).lef $(BUILD)/xp_top/abstracts/$(1)_slow.lib -- \
+	  env PART=$(1) PART_DB=$(BUILD)/$(1)/place.odb PART_SDC=$$(call sdc,$(1)) RESULTS=$(BUILD)/xp_top/abstracts \
+	  THREADS=$(THREADS) KIT=$(KIT) LIBS_SS="$(LIBS_SS)" $(LAYOUT) -log $(BUILD)/xp_top/logs/abstract_$(1).log flow/abstract.tcl
+endef
+
+$(foreach part,$(BOXES.xp_top),$(eval $(call abstract_rule,$(part))))
+$(eval $(call stage_rule,xp_top,tile_floorplan,synth,flow/tile.tcl flow/tile_pins.tcl $(TILE_VIEWS)))
+$(eval $(call stage_rule,xp_top,tile_pdn,tile_floorplan,flow/tile.tcl $(TILE_VIEWS)))
+$(eval $(call stage_rule,xp_top,tile_place,tile_pdn,flow/tile.tcl $(TILE_VIEWS)))
+$(eval $(call stage_rule,xp_top,tile_groute,tile_place,flow/tile.tcl $(TILE_VIEWS)))
+xp_top-tile_floorplan: $(foreach part,$(BOXES.xp_top),xp_top-abstract-$(part))
+
+# Pictures of the placed tile and of its global route overflow, and the feed points for the IR check
+.PHONY: xp_top-tile
+xp_top-tile: xp_top-tile_groute
+	@$(STAMP) $(BUILD)/xp_top/tile_picture.stamp --in $(BUILD)/xp_top/tile_place.def flow/tile_picture.tcl \
+	  --out $(BUILD)/xp_top/tile_place.png -- env LEFS="$(LEFS) $(TILE_LEFS)" DEF=$(BUILD)/xp_top/tile_place.def \
+	  IMAGE=$(BUILD)/xp_top/tile_place.png $(PICTURE) flow/tile_picture.tcl
+	python3 scripts/congestion_map.py --def $(BUILD)/xp_top/tile_place.def --lef $(TILE_LEFS) \
+	  --report $(BUILD)/xp_top/reports/tile_groute.congestion.rpt --out $(BUILD)/xp_top/tile_congestion.png
+	python3 scripts/power_sources.py $(BUILD)/xp_top/tile_pdn.def > $(BUILD)/xp_top/reports/power_sources.toml
 
 .PHONY: all
 all: $(LEVELS)
@@ -87,3 +154,8 @@ early-xp_vport: xp_vport-place
 	signoff run signoff/xp_vport.toml --early $(BUILD)/xp_vport/place.def
 early-xp_top: xp_top-synth
 	signoff run signoff/xp_top.toml --early $(BUILD)/xp_top/synth.v
+
+# PROTOCOL MODELS
+.PHONY: model
+model:
+	$(MAKE) -C model model

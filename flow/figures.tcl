@@ -10,7 +10,9 @@ set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[string match TAPCELL* [$master getName]]} {
     incr taps
@@ -30,7 +32,8 @@ set die [$block getDieArea]
 proc vt_count {block tag} {
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match "*_ASAP7_75t_$tag" [[$inst getMaster] getName]]} {
+    set name [[$inst getMaster] getName]
+    if {[string match "*_ASAP7_75t_$tag" $name] && ![string match FILLER* $name]} {
       incr count
     }
   }

@@ -50,8 +50,8 @@ source $env(KIT)/openRoad/make_tracks.tcl
 # MACROS
 # Mirrored pairs along the north edge from the west corner. The kit's macro has its pins on the west edge, so MY
 # turns them east: each pair faces a shared channel that opens south toward the logic, and the backs of
-# neighbouring pairs abut. An odd macro at the end faces the open core. Each macro starts on the site grid, and
-# place_macro puts its pins on M4 tracks.
+# neighbouring pairs stand two sites apart. An odd macro at the end faces the open core. Each macro starts on the
+# site grid, and place_macro puts its pins on M4 tracks.
 set core [$block getCoreArea]
 set x [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
@@ -68,7 +68,9 @@ foreach inst [macros] {
     set x [expr {$x + $width + $macro_channel}]
   } else {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-    set x [expr {$x + $width}]
+    # Backs that abut on the site grid stand a few nm apart, which breaks the spacing between their full-size
+    # obstructions on M1 to M3. Two sites clear the wide-metal spacing.
+    set x [expr {$x + $width + 2 * $site_width}]
   }
   $inst setPlacementStatus LOCKED
   incr index

@@ -23,6 +23,7 @@ MACRO_LEF := $(KIT_LEF)/$(MACRO).lef
 
 LIBS_SS := $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(call logic_libs,SS) $(MACRO_LIB)
 LIBS_FF := $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib $(call logic_libs,FF) $(MACRO_LIB)
+LIBS_TT := $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $(call logic_libs,TT) $(MACRO_LIB)
 
 # LEF
 TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
@@ -34,3 +35,9 @@ LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
 # weakest sizes. Scan flops, clock gates, latches and flops without a scan twin or with an asynchronous reset
 # are never inferred.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFLQN* DFFASRHQN* DHL* DLL* SDF* ICG*
+
+# LAYOUT FOR THE GDS
+# The register file has no layout of its own.
+KIT_TECH := $(KIT)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VT_LOGIC),$(KIT)/gds/asap7sc7p5t_28_$(VT_TAG.$(vt))_220121a.gds)
+EMPTY_CELLS := $(MACRO)

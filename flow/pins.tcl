@@ -43,10 +43,20 @@ if {[info exists bond_receive]} {
     error "bond pins: [llength $receive] receive and [llength $transmit] transmit bits for $half x $bond_sites sites a side"
   }
   lassign [bond_window_origin] window_x window_y
+  # The bond layer only takes wires centred on its tracks, so each row of bond pins moves to the nearest track
+  # (at most half a pitch off the bond grid).
+  set bond_tracks [[$block findTrackGrid [$tech findLayer $bond_layer]] getGridY]
   for {set index 0} {$index < [llength $receive]} {incr index} {
     set row [expr {$index / $half}]
     set column [expr {$index % $half}]
-    set y [expr {$window_y + ($row + 0.5) * $bond_pitch}]
+    set y [dbu [expr {$window_y + ($row + 0.5) * $bond_pitch}]]
+    set track [lindex $bond_tracks 0]
+    foreach candidate $bond_tracks {
+      if {abs($candidate - $y) < abs($track - $y)} {
+        set track $candidate
+      }
+    }
+    set y [microns $track]
     foreach name [list [lindex $receive $index] [lindex $transmit $index]] \
             site [list $column [expr {$bond_sites - 1 - $column}]] {
       place_pin -pin_name $name -layer $bond_layer -pin_size $bond_pin_size \

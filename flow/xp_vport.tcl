@@ -23,7 +23,7 @@ set pin_groups {
 set bond_sites 26
 set bond_pitch 2.4
 set bond_layer M6
-set bond_pin_size {0.5 0.192}
+set bond_pin_size {0.5 0.032}             ;# one M6 wire high, so a wire along the track stays one rectangle
 set bond_receive {z_rx_flit z_rx_vc z_rx_valid z_rx_credit}
 set bond_transmit {z_tx_flit z_tx_vc z_tx_valid z_tx_credit}
 

@@ -1,0 +1,94 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] tile.tcl]
+
+read_tile_stage tile_pdn
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# UNBUFFERED NETS
+# A bond net is one via from its terminal down to xp_vport. A cluster bus pin lies over a partition, where only
+# M7 runs, so its register must drive it straight along M7 from the arm, with no buffer in between.
+set_dont_touch [get_nets {z_* clu_*}]
+
+# PLACEMENT AND REPAIR
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# FIGURES
+# The top's own cells and their share of the rows, setup at SS with the partitions as timing views
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {![string match TAPCELL* [$master getName]]} {
+    incr cells
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+
+# UNITS
+# Where each of the top's own units landed, by the centre of its cells. The crossbar's cells carry no unit
+# name, so the drivers of the partitions' crossbar inputs stand for it.
+set units [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set unit [lindex [split [$inst getName] .] 0]
+  if {![regexp {^u_[a-z_]+$} $unit]} continue
+  set box [$inst getBBox]
+  dict lappend units $unit [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+foreach part [macros] {
+  foreach iterm [$part getITerms] {
+    if {![string match xb_in_flit* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isBlock]} {
+        set box [[$driver getInst] getBBox]
+        dict lappend units "crossbar outputs" [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      }
+    }
+  }
+}
+set unit_lines {}
+dict for {unit points} $units {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lappend unit_lines [format "  %-16s %6d cells, centre (%.1f, %.1f) in the %s" $unit [llength $points] $x $y \
+    [region_of $x $y]]
+}
+
+# REPORT
+file mkdir [file join $results reports]
+set report [open [file join $results reports tile_place.txt] w]
+foreach line [list \
+  [format "tile %.2f um square, rows %.1f um2" [microns [[$block getDieArea] dx]] $row_area] \
+  [format "cells %d, cell and tap area %.1f um2, utilization of the rows %.1f%%" $cells $cell_area \
+    [expr {100.0 * $cell_area / $row_area}]] \
+  [format "setup at ss: wns %.1f ps, tns %.1f ps" [worst_slack -max] [total_negative_slack -max]] \
+  "units:" {*}$unit_lines] {
+  puts $line
+  puts $report $line
+}
+close $report
+set setup [file join $results reports tile_place.setup.txt]
+report_checks -path_delay max -group_path_count 30 -format end > $setup
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} >> $setup
+report_tile_paths [file join $results reports tile_place.loops.txt]
+
+write_stage tile_place

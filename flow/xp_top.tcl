@@ -1,0 +1,49 @@
+# PARTITIONS
+# Each planar port goes to the quadrant of its link, found from the top port on its rx_valid pin. MX and R180
+# turn the pin edge up, so every pin edge faces the horizontal arm.
+set partition_masters {xp_port xp_vport}
+set quadrants {
+  n {west north R0}
+  e {east north MY}
+  s {east south R180}
+  w {west south MX}
+}
+
+# TILE
+# The horizontal arm's wires may take this share of the tracks of its layers. The first global route of the
+# tile used 53% of them across the west side of the centre, with no overflow.
+set horizontal_track_share 0.55
+set top_signal_level 7                   ;# M7
+set partition_gap 1.08                   ;# plain channel on each side of xp_vport
+set north_channel 2.16                   ;# over xp_vport, where the north link's pins fan out to free M7 columns
+set partition_halo {1.08 1.08}
+
+# PINS
+# Edge pins take every other track of their layer, except on M7 over a partition, where the pins need every free
+# track. There they keep clear of the power straps and of the bond terminal columns.
+set link_layers_vertical {M7}
+set link_layers_horizontal {M4 M6}
+set local_layers {M5}
+set control_layers {M3}
+set apb_layers {M2}
+set bond_layer M7
+set bond_pin_size 0.5
+set pin_edge_margin 2.0
+set strap_pin_clearance 0.6             ;# a little over the global router's gcell
+
+# POWER GRID
+# M7 straps stay off the middle third of xp_vport, which the north link needs whole. There the partition is
+# joined at its two ends, and elsewhere the pairs keep their pitch. M8 and M9 form the mesh, and none of the
+# three crosses the bond window.
+set rail_width 0.018
+set m5_strap {0.12 0.072 10.8}
+set m6_strap {0.288 0.096 10.8}
+set m7_strap_width 0.544
+set m7_strap_spacing 1.2
+set m7_strap_pitch 19.2
+set m7_end_margin 0.6
+set m8_strap {1.6 1.0 20.0}
+set m9_strap {1.6 1.0 20.0}
+
+# PLACEMENT
+set place_density 0.45

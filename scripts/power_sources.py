@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import re
+import sys
+
+
+def statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        sys.exit(f"power_sources: no {section} section")
+    return [part for part in match.group(1).split(";") if part.strip()]
+
+
+def straps(text, layer):
+    found = {}
+    for statement in statements(text, "SPECIALNETS"):
+        name = re.match(r"\s*-\s+(\S+)", statement)
+        if not name:
+            continue
+        pattern = rf"(?:ROUTED|NEW) {layer} (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)"
+        for width, x0, y0, x1, y1 in re.findall(pattern, statement):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            if x0 != x1:
+                continue
+            found.setdefault(name.group(1), []).append((int(x0), min(int(y0), int(y1)), max(int(y0), int(y1))))
+    return found
+
+
+def window(text, pattern):
+    points = []
+    for statement in statements(text, "PINS"):
+        name = re.match(r"\s*-\s+(\S+)", statement)
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", statement)
+        if name and place and fnmatch.fnmatchcase(name.group(1), pattern):
+            points.append((int(place.group(1)), int(place.group(2))))
+    if not points:
+        return None
+    xs = sorted({x for x, _ in points})
+    pitch = min(b - a for a, b in zip(xs, xs[1:]))
+    half = pitch // 2
+    return (xs[0] - half, min(y for _, y in points) - half, xs[-1] + half, max(y for _, y in points) + half)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Print the [power] sources table of a tile from its grid DEF.")
+    parser.add_argument("def_file")
+    parser.add_argument("--layer", default="M9")
+    parser.add_argument("--spacing", type=float, default=40.0, help="um between feed points of a rail")
+    parser.add_argument("--bond-pins", default="z_*", help="pattern of the bond terminal pins")
+    options = parser.parse_args()
+
+    text = open(options.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    spacing = round(options.spacing * units)
+    keep_out = window(text, options.bond_pins)
+
+    def inside(x, y):
+        return keep_out and keep_out[0] <= x <= keep_out[2] and keep_out[1] <= y <= keep_out[3]
+
+    found = straps(text, options.layer)
+    if not found:
+        sys.exit(f"power_sources: no {options.layer} straps in {options.def_file}")
+    # One point a rail every spacing in both directions on its top straps, none inside the bond window
+    print("[power]")
+    for net, shapes in sorted(found.items()):
+        columns = sorted({x for x, _, _ in shapes})
+        chosen = []
+        for x in columns:
+            if not chosen or x - chosen[-1] >= spacing:
+                chosen.append(x)
+        points = []
+        for x in chosen:
+            for _, low, high in sorted(shape for shape in shapes if shape[0] == x):
+                y = spacing // 2
+                while y <= high:
+                    if y >= low and not inside(x, y):
+                        points.append((x, y))
+                    y += spacing
+        if not points:
+            sys.exit(f"power_sources: no feed point on {net}")
+        rows = ",\n".join(f'  ["{options.layer}", {x / units:.3f}, {y / units:.3f}]' for x, y in points)
+        print(f"sources.{net} = [\n{rows},\n]")
+
+
+if __name__ == "__main__":
+    main()
