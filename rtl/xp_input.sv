@@ -89,8 +89,8 @@ module xp_input
   // CONFIGURATION REGISTER
   // The configuration comes from the centre of the tile, so it is taken into
   // a local register first. Routing then uses a new configuration one edge
-  // after the top's copy changes.
-  logic [PORT_W-1:0]  port_q;
+  // after the top's copy changes. The port index is a constant and is used
+  // as it comes.
   logic [COORD_W-1:0] x_q;
   logic [COORD_W-1:0] y_q;
   logic               z_q;
@@ -99,7 +99,6 @@ module xp_input
   logic [COORD_W-1:0] rows_m1_q;
 
   always_ff @(posedge clk) begin
-    port_q <= cfg_port;
     x_q <= cfg_x;
     y_q <= cfg_y;
     z_q <= cfg_z;
@@ -137,9 +136,9 @@ module xp_input
   end
 
   assign outside_mesh = (dst_x > cols_m1_q) | (dst_y > rows_m1_q);
-  assign u_turn = (ir_route == port_q);
-  assign against_order = (((port_q == PORT_NORTH) | (port_q == PORT_SOUTH)) & (dst_x != x_q))
-                       | ((port_q == PORT_VERT) & (ir_route != PORT_LOCAL));
+  assign u_turn = (ir_route == cfg_port);
+  assign against_order = (((cfg_port == PORT_NORTH) | (cfg_port == PORT_SOUTH)) & (dst_x != x_q))
+                       | ((cfg_port == PORT_VERT) & (ir_route != PORT_LOCAL));
   assign ir_legal = ~outside_mesh & ~u_turn & ~against_order;
   assign keep = ir_legal ? ir_hot : '0;
   assign drop = ir_legal ? '0 : ir_hot;
