@@ -406,3 +406,61 @@ The cluster buses pass through the top with one register stage each:
 ``clu_rdata_in`` to ``clu_rdata_out`` (288 bits, southbound) and
 ``clu_req_in`` to ``clu_req_out`` (96 bits, northbound). They carry their
 own qualifiers and are not reset.
+
+Sizes
+-----
+
+The cells were counted at the first synthesis of each level, with every
+register kept and scan flops not yet swapped in.
+
+=================  =========  ==============  ==================  ==================
+level              planned    ``HOL_DEPTH`` 2  ``HOL_DEPTH`` 3     instances
+=================  =========  ==============  ==================  ==================
+``xp_port``        18,500     13,800          18,900              4
+``xp_vport``       19,000     17,800          23,800              1
+top (own logic)    17,000     29,200          29,200              1
+tile                          102,200         128,700
+=================  =========  ==============  ==================  ==================
+
+``HOL_DEPTH`` stays at 2, whose total (about 102,000 cells) is the nearest
+to the planned 110,000; depth 3 would give about 129,000. The planned sizes
+are corrected to the measured ones. ``xp_port`` is smaller than planned
+because its head-of-line entries and route array need fewer cells than
+estimated. The top is larger because the local input holds 4 entries per
+channel (16 entries of 320 bits) to keep one channel at full rate, and the
+6 x 5 crossbar on 320 bits alone takes about 5,900 cells.
+
+Floorplan
+---------
+
+The tile is square and its size is derived by the floorplan script from
+the partitions' outlines and the wire count of the horizontal arm.
+
+=============================  ======================================  ===========
+item                           derivation                              size
+=============================  ======================================  ===========
+``xp_port``                    synthesized area and macros at 54%      80.1 x 86.9 um
+``xp_vport``                   synthesized area and macros at 52%      94.7 x 92.6 um
+vertical arm                   ``xp_vport`` and a 1.08 um channel on   96.9 um
+                               each side
+horizontal arm                 2 x 1,353 ``xp_port`` pins per side on  83.2 um
+                               55% of the tracks up to M7
+tile                           larger of 2 x 80.1 + 96.9 and           257.04 um
+                               2 x 86.9 + 76.6, in whole rows
+bond window                    26 x 26 terminals at 2.4 um             62.4 um
+=============================  ======================================  ===========
+
+* ``u_port_n`` is placed north-west at R0, ``u_port_e`` north-east at MY,
+  ``u_port_s`` south-east at R180 and ``u_port_w`` south-west at MX. All
+  link, crossbar and allocator pins of ``xp_port`` are on its horizontal
+  inner edge, so in every placement they face the horizontal arm.
+* ``u_vport`` stands in the north arm under the bond window. Its bond pins
+  are M6 shapes right under the top's M7 terminals. Receive bits fill the
+  west half of the window and each transmit bit takes the mirror site about
+  the window's north-south centre line, which is the tile's.
+* Inside each partition the five macros stand along the outer edge in
+  mirrored pairs whose pin edges share a channel of 10.8 um that opens
+  toward the logic.
+* Partitions route M1 to M6 and end their grids in M6 straps, which are
+  their supply pins. The top routes signals up to M7 and carries its power
+  mesh on M8 and M9, out of the bond window.
