@@ -35,20 +35,20 @@ First review
      - blocks a target
      - The local input returns its credit from its grant register (a
        4-cycle loop) and holds 4 entries per channel (see S5).
-     - ``local_channels``
+     - ``local_port``
    * - R3
      - A flit that waited in the macros came back without its route,
        because the macros hold exactly 320 bits.
      - breaks function
      - A 64 x 3-bit route array beside the macros.
-     - ``backed_up``
+     - ``backed_up_routes``
    * - R4
      - A count stepping from 0111 to 1000 was read as 1111 through per-bit
        synchronizers.
      - breaks function
      - Sticky bits cross through synchronizers. Counts are read from a
        snapshot that a handshake loads.
-     - ``counts_cdc``
+     - ``error_counts``
    * - R5
      - A core reset in mid-traffic left the west neighbour's channel dead
        and reloaded our counts with flits still downstream.
@@ -70,7 +70,7 @@ First review
      - U-turns, turns against dimension order and destinations outside the
        mesh are dropped, counted and credited. Bad parity with a legal
        route is forwarded and counted.
-     - ``errors``
+     - ``bad_headers``
    * - R8
      - With pins on two edges, the strips beside ``xp_vport`` held 320
        tracks for 654-wire links.
@@ -125,7 +125,7 @@ Second review
      - breaks function
      - ``COORD.X_WEST`` states the direction in which x rises. Routing and
        the legality checks use it.
-     - ``flipped_die``
+     - ``die_flip``
    * - S2
      - North requested only every second cycle (its early request was
        cancelled after each refusal) and a round-robin turn always fell on
@@ -140,7 +140,7 @@ Second review
      - breaks function
      - Each input channel keeps a count of owed credits and sends one a
        cycle.
-     - ``errors``, link model
+     - ``bad_headers``, link model
    * - S4
      - After a core reset alone the core's configuration copy returned to
        its reset value while the APB registers read back the programmed
@@ -157,7 +157,7 @@ Second review
      - The local input holds 4 entries per channel whatever
        ``HOL_DEPTH`` is, and the local output is capped at the device's
        4 entries per channel.
-     - ``local_channels``
+     - ``local_port``
    * - S6
      - The top's IR run had no current for the five partitions, so each
        level could pass its share while the total exceeded 2.5%.
