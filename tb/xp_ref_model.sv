@@ -289,4 +289,52 @@ package xp_ref_model;
     return -1;
   endfunction
 
+  // OUTPUT ARBITER ORDER
+  // Least recently granted first over (input, channel) pairs, pair = 4 * input + channel.
+  // Pairs of one input never compete, so a plain list gives the arbiter's order.
+  localparam int PAIR_N = PORT_N * VC_N;
+
+  typedef logic [PAIR_N-1:0][4:0] lrg_order_t;
+
+  function automatic lrg_order_t lrg_initial();
+    /* verilator no_inline_task */
+    lrg_order_t order;
+    for (int k = 0; k < PAIR_N; k++)
+      order[k] = 5'(k);
+    return order;
+  endfunction
+
+  function automatic int lrg_rank(lrg_order_t order, int pair);
+    /* verilator no_inline_task */
+    for (int k = 0; k < PAIR_N; k++)
+      if (int'(order[k]) == pair)
+        return k;
+    return PAIR_N;
+  endfunction
+
+  // A granted pair drops behind every other one.
+  function automatic lrg_order_t lrg_after_grant(lrg_order_t order, int pair);
+    /* verilator no_inline_task */
+    lrg_order_t result;
+    int next;
+    next = 0;
+    for (int k = 0; k < PAIR_N; k++)
+      if (int'(order[k]) != pair) begin
+        result[next] = order[k];
+        next++;
+      end
+    result[PAIR_N-1] = 5'(pair);
+    return result;
+  endfunction
+
+  // INPUT CHANNEL ROUND ROBIN
+  // First eligible channel after the last one picked, or -1 when none is eligible.
+  function automatic int rr_next(int last, logic [VC_N-1:0] eligible);
+    /* verilator no_inline_task */
+    for (int step = 1; step <= VC_N; step++)
+      if (eligible[(last + step) % VC_N])
+        return (last + step) % VC_N;
+    return -1;
+  endfunction
+
 endpackage

@@ -277,6 +277,40 @@ module xp_tb;
   logic [287:0] clu_rdata_prev = '0;
   int clu_edges = 0;
 
+  // output arbiter order and the burst under check
+  lrg_order_t lrg_order [PORT_N];
+  int burst_out = -1;
+  int burst_pair [PORT_N];
+  int burst_size = 0;
+  int burst_seen = 0;
+  int burst_start = 0;
+
+  // departures on one output, in order
+  localparam int DEPART_LOG = 16;
+  int depart_port = -1;
+  int depart_src [DEPART_LOG];
+  int depart_vc [DEPART_LOG];
+  int depart_count = 0;
+
+  // core reset in scan mode
+  bit release_next = 1'b0;
+  int first_latency = -1;
+
+  // APB register contents as written
+  logic [31:0] coord_model = '0;
+  logic [31:0] mesh_model = 32'h77;
+  logic [31:0] limit_model = '0;
+  int apb_last_waits = 0;
+
+  // die wrapper: flits outside the scoreboard and cell coverage
+  bit vert_echo = 1'b0;
+  bit raw_expect_on = 1'b0;
+  logic [FLIT_W-1:0] raw_expect_flit;
+  logic [VC_W-1:0] raw_expect_vc;
+  int raw_expect_count = 0;
+  logic [WRAP_CELLS-1:0] wrap_seen_one = '0;
+  logic [WRAP_CELLS-1:0] wrap_seen_zero = '0;
+
   // RANDOM NUMBERS
   // The edge engine and the test sequence draw from separate states, so a seed
   // gives the same run whatever order a simulator picks for processes at one time.
@@ -450,7 +484,7 @@ module xp_tb;
     if (first_mark && p == first_port) begin
       first_mark = 1'b0;
       first_seq = tag_seq(flit);
-      if (!rst_n || rst_high_edges != 2)
+      if (scan_mode ? (rst_n || !release_next) : (!rst_n || rst_high_edges != 2))
         fail("bench: first flit after the core reset was not offered in the first cycle that the port accepts");
     end
     if (window_on)
@@ -522,7 +556,8 @@ module xp_tb;
     drv_valid[p] = 1'b0;
     // The partner leaves reset through the same two-flop synchronizer, so it
     // offers its first flit in the cycle before the third edge after rst_n rises.
-    if (!rst_n || rst_high_edges < 2) begin
+    // In scan mode both skip the synchronizer and offer it before the first edge.
+    if (!release_next && !(rst_n && (scan_mode || rst_high_edges >= 2))) begin
       for (int v = 0; v < VC_N; v++)
         snd_credit[p][v] = snd_cap[p];
       if (poison_port == p) begin
@@ -664,6 +699,8 @@ module xp_tb;
                      port_name(src), vc, tag_seq(flit), flit[DST_X_LSB +: 3], flit[DST_Y_LSB +: 3],
                      flit[DST_Z_BIT], port_name(o), port_name(entry_out)));
     latency = cycle - entry_time;
+    if (src == first_port && tag_seq(flit) == first_seq)
+      first_latency = latency;
     for (int i = 0; i < 3; i++)
       if (watch_flit[i] == flit)
         watch_latency[i] = latency;
@@ -696,23 +733,74 @@ module xp_tb;
     end
   endfunction
 
+  // OUTPUT ARBITER ORDER
+  // Every departure is a grant of its output, so the pins give each arbiter's order.
+  // Within a burst the refused pairs ask again every second cycle, so they leave
+  // two cycles apart in the order that held when the burst arrived.
+  function automatic void lrg_note(int o, int src, int vc);
+    int pair;
+    pair = VC_N * src + vc;
+    if (o == burst_out) begin
+      if (burst_seen >= burst_size)
+        fail($sformatf("arbiter order: %s output sent a flit from %s channel %0d after its burst of %0d", port_name(o),
+                       port_name(src), vc, burst_size));
+      else if (pair != burst_pair[burst_seen])
+        fail($sformatf("arbiter order: %s output granted %s channel %0d as number %0d of its burst, expected %s channel %0d",
+                       port_name(o), port_name(src), vc, burst_seen + 1, port_name(burst_pair[burst_seen] / VC_N),
+                       burst_pair[burst_seen] % VC_N));
+      else if (cycle - burst_start != PIN_LATENCY + 2 * burst_seen)
+        fail($sformatf("arbiter order: %s output sent number %0d of its burst %0d cycles after arrival, expected %0d",
+                       port_name(o), burst_seen + 1, cycle - burst_start, PIN_LATENCY + 2 * burst_seen));
+      burst_seen++;
+    end
+    lrg_order[o] = lrg_after_grant(lrg_order[o], pair);
+  endfunction
+
   function automatic void receiver(int o);
     int vc;
     int occupancy;
     drv_credit[o] = '0;
-    if (!(wrap_mode && o == PORT_VERT))
+    if (!(wrap_mode && o == PORT_VERT) || vert_echo)
       hold_check(o);
     if (!rst_n) begin
       for (int v = 0; v < VC_N; v++)
         rq_size[o][v] = 0;
       return;
     end
-    if (wrap_mode && o == PORT_VERT)
+    // raw flits from the local input to the bond are credited at once
+    if (wrap_mode && o == PORT_VERT) begin
+      if (vert_echo && tx_valid[o] === 1'b1) begin
+        lrg_note(o, PORT_LOCAL, int'(tx_vc[o]));
+        drv_credit[o][tx_vc[o]] = 1'b1;
+      end
       return;
+    end
 
     if (tx_valid[o] === 1'b1) begin
       vc = int'(tx_vc[o]);
-      match(o);
+      if (raw_expect_on && o == PORT_LOCAL) begin
+        raw_expect_count++;
+        if (raw_expect_count > 1)
+          fail("wrp_intest: the flit from the update flops reached the local port twice");
+        else if (tx_vc[o] !== raw_expect_vc)
+          fail($sformatf("wrp_intest: flit from the update flops left on channel %0d, expected %0d", vc, raw_expect_vc));
+        else if (tx_flit[o] !== raw_expect_flit)
+          for (int i = 0; i < FLIT_W; i++)
+            if (tx_flit[o][i] !== raw_expect_flit[i]) begin
+              fail($sformatf("wrp_intest: bit %0d of the flit from the update flops left as %b", i, tx_flit[o][i]));
+              break;
+            end
+        lrg_note(o, PORT_VERT, vc);
+      end else begin
+        if (tag_valid(tx_flit[o]))
+          lrg_note(o, tag_src(tx_flit[o]), vc);
+        if (o == depart_port && depart_count < DEPART_LOG) begin
+          depart_src[depart_count] = tag_src(tx_flit[o]);
+          depart_vc[depart_count] = vc;
+          depart_count++;
+        end
+        match(o);
+      end
       occupancy = rq_size[o][vc] + 1;
       if (occupancy > check_limit[o][vc])
         fail($sformatf("credit: %s channel %0d has %0d flits downstream, limit %0d", port_name(o), vc,
@@ -811,12 +899,15 @@ module xp_tb;
     check_cluster();
 
     if (wrp_capture === 1'b1) begin
-      wrap_snapshot = {rx_credit[4], tx_flit[4], tx_vc[4], tx_valid[4], tx_credit[4], rx_flit[4], rx_vc[4], rx_valid[4]};
+      wrap_snapshot = bond_pins();
       wrap_snapped = 1'b1;
     end
 
     for (int o = 0; o < PORT_N; o++)
       receiver(o);
+    if (!rst_n)
+      for (int o = 0; o < PORT_N; o++)
+        lrg_order[o] = lrg_initial();
     for (int p = 0; p < PORT_N; p++)
       sender(p);
     check_starvation();
@@ -842,19 +933,30 @@ module xp_tb;
   endtask
 
   // APB inputs change just after the pclk edge and outputs are sampled at the falling
-  // edge, so the bench never races the register block at the rising edge.
-  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            input logic [3:0] strb, output logic [31:0] rdata, output logic slverr);
+  // edge, so the bench never races the register block at the rising edge. One
+  // process runs every transfer, so that each call site holds only a request.
+  bit apb_request = 1'b0;
+  bit apb_done = 1'b0;
+  bit apb_request_write;
+  logic [11:0] apb_request_addr;
+  logic [31:0] apb_request_wdata;
+  logic [3:0] apb_request_strb;
+  logic [31:0] apb_result_rdata;
+  logic apb_result_slverr;
+  bit apb_request_readback = 1'b0;
+
+  initial forever begin
     int waited;
+    wait (apb_request);
     waited = 0;
     @(posedge pclk);
     #0.5;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = addr;
-    apb_pwdata = wdata;
-    apb_pstrb = strb;
+    apb_pwrite = apb_request_write;
+    apb_paddr = apb_request_addr;
+    apb_pwdata = apb_request_wdata;
+    apb_pstrb = apb_request_strb;
     apb_pprot = rand32();
     @(posedge pclk);
     #0.5;
@@ -863,19 +965,113 @@ module xp_tb;
     while (apb_pready !== 1'b1) begin
       waited++;
       if (waited > APB_TIMEOUT) begin
-        fail($sformatf("APB %s of 0x%03h never completed", write ? "write" : "read", addr));
+        fail($sformatf("APB %s of 0x%03h never completed", apb_request_write ? "write" : "read", apb_request_addr));
         break;
       end
       @(negedge pclk);
     end
-    rdata = apb_prdata;
-    slverr = apb_pslverr;
-    if (!write && $isunknown(rdata))
-      fail($sformatf("APB read of 0x%03h returned unknown bits", addr));
+    apb_last_waits = waited;
+    apb_result_rdata = apb_prdata;
+    apb_result_slverr = apb_pslverr;
+    if (!apb_request_write && $isunknown(apb_result_rdata))
+      fail($sformatf("APB read of 0x%03h returned unknown bits", apb_request_addr));
     @(posedge pclk);
     #0.5;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    if (apb_request_readback)
+      config_readback();
+    apb_done = 1'b1;
+    wait (!apb_request);
+    apb_done = 1'b0;
+  end
+
+  // REGISTER MODEL
+  function automatic logic [31:0] field_mask(logic [11:0] addr);
+    case (addr[11:2])
+      REG_COORD[11:2]: return 32'h0000_1177;
+      REG_MESH[11:2]: return 32'h0000_0077;
+      REG_CREDIT_LIMIT[11:2]: return 32'h1F1F_1F1F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_model(logic [11:0] addr);
+    case (addr[11:2])
+      REG_COORD[11:2]: return coord_model;
+      REG_MESH[11:2]: return mesh_model;
+      REG_CREDIT_LIMIT[11:2]: return limit_model;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void reset_register_model();
+    int limit;
+    limit = default_limit();
+    coord_model = '0;
+    mesh_model = 32'h77;
+    limit_model = limit_word(limit, limit, limit, limit);
+  endfunction
+
+  always @(negedge presetn)
+    reset_register_model();
+
+  // Every write is followed by a read of all three configuration registers, so
+  // a stuck bit in any stored field, or a write that reaches the wrong one, shows at once.
+  task automatic config_readback();
+    logic [31:0] mask;
+    logic [31:0] readback;
+    logic [11:0] check_addr;
+    mask = field_mask(apb_request_addr);
+    if (apb_result_slverr !== 1'b0)
+      mask = '0;
+    for (int b = 0; b < 4; b++)
+      if (!apb_request_strb[b])
+        mask[8*b +: 8] = 8'h00;
+    case (apb_request_addr[11:2])
+      REG_COORD[11:2]: coord_model = (coord_model & ~mask) | (apb_request_wdata & mask);
+      REG_MESH[11:2]: mesh_model = (mesh_model & ~mask) | (apb_request_wdata & mask);
+      default: limit_model = (limit_model & ~mask) | (apb_request_wdata & mask);
+    endcase
+    check_addr = REG_COORD;
+    while (check_addr <= REG_CREDIT_LIMIT) begin
+      @(posedge pclk);
+      #0.5;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = check_addr;
+      @(posedge pclk);
+      #0.5;
+      apb_penable = 1'b1;
+      @(negedge pclk);
+      while (apb_pready !== 1'b1)
+        @(negedge pclk);
+      readback = apb_prdata;
+      if (apb_pslverr !== 1'b0 || readback !== register_model(check_addr))
+        fail($sformatf("register 0x%03h reads 0x%08h after writing 0x%08h to 0x%03h, expected 0x%08h", check_addr,
+                       readback, apb_request_wdata, apb_request_addr, register_model(check_addr)));
+      @(posedge pclk);
+      #0.5;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      check_addr = check_addr + 12'h4;
+    end
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            input logic [3:0] strb, output logic [31:0] rdata, output logic slverr);
+    apb_request_write = write;
+    apb_request_addr = addr;
+    apb_request_wdata = wdata;
+    apb_request_strb = strb;
+    apb_request_readback = write;
+    apb_request = 1'b1;
+    wait (apb_done);
+    rdata = apb_result_rdata;
+    slverr = apb_result_slverr;
+    apb_request = 1'b0;
+    wait (!apb_done);
   endtask
 
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata);
@@ -1110,6 +1306,7 @@ module xp_tb;
         snd_credit[p][v] = snd_cap[p];
     end
     set_check_limits(default_limit(), default_limit(), default_limit(), default_limit());
+    reset_register_model();
     $display("HOL_DEPTH %0d, link capacity %0d", hol_depth, default_limit());
   endtask
 
@@ -1122,11 +1319,16 @@ module xp_tb;
   endtask
 
   // Asynchronous core reset in the middle of a cycle. The link partners reset with it.
-  task automatic core_reset(int cycles, int poison = -1);
+  // The poison flit is offered in the last cycle that the core must ignore. In scan
+  // mode the core acts at the first edge after rst_n rises, so the partners offer
+  // their first flits before that edge, while rst_n is still low.
+  task automatic core_reset(int cycles, int poison = -1, bit queue_first = 1'b0);
     step(1);
     #(period_ns / 4.0);
     rst_n = 1'b0;
     flush_expectations();
+    if (queue_first)
+      queue_first_flits();
     step(cycles);
     if (poison >= 0) begin
       poison_flit = make_flit(rand_bits(), poison, 0, 16'hFFFF, KIND_POISON, '0, 1'b1);
@@ -1135,10 +1337,30 @@ module xp_tb;
       @(posedge clk);
       @(negedge clk);
     end
+    if (scan_mode) begin
+      release_next = 1'b1;
+      @(posedge clk);
+      @(negedge clk);
+    end
     #(period_ns / 8.0);
     rst_n = 1'b1;
+    release_next = 1'b0;
     if (poison >= 0 && !poison_sent)
       fail("bench: poison flit was not offered");
+  endtask
+
+  // One flit on each of the first three legal outputs of every port, offered
+  // in the first cycles that the core accepts after a reset.
+  task automatic queue_first_flits();
+    for (int p = 0; p < PORT_N; p++) begin
+      int queued;
+      queued = 0;
+      for (int o = 0; o < PORT_N; o++)
+        if (legal_count[p][o] > 0 && queued < 3) begin
+          queue_legal(p, o, queued);
+          queued++;
+        end
+    end
   endtask
 
   // RUNS
@@ -1325,12 +1547,133 @@ module xp_tb;
       rcv_delay[PORT_SOUTH] = 6;
       drain();
     end
+
+    // every output and channel fills exactly to its capacity behind a stalled partner
+    for (int o = 0; o < PORT_N; o++) begin
+      int feeders [PORT_N];
+      int count;
+      int level;
+      count = feeders_of(o, feeders);
+      level = limit_in_force(o, hol_depth, default_limit());
+      rcv_mode[o] = RCV_STALL;
+      for (int v = 0; v < VC_N; v++)
+        for (int i = 0; i < level + 2; i++)
+          queue_legal(feeders[v % count], o, v);
+      step(150);
+      for (int v = 0; v < VC_N; v++)
+        expect_occupancy(o, v, level, "output filled behind a stalled partner");
+      drain();
+    end
+  endtask
+
+  // One flit from each input in burst_input, on its channel in burst_vc, reaches
+  // the input registers at one edge, all for output o. They must leave in the
+  // order of the output's arbiter at that edge.
+  int burst_input [PORT_N];
+  int burst_vc [PORT_N];
+
+  task automatic run_burst(int o, int members);
+    int ranks [PORT_N];
+    for (int i = 0; i < members; i++) begin
+      burst_pair[i] = VC_N * burst_input[i] + burst_vc[i];
+      ranks[i] = lrg_rank(lrg_order[o], burst_pair[i]);
+      queue_legal(burst_input[i], o, burst_vc[i]);
+    end
+    for (int i = 0; i < members; i++)
+      for (int j = i + 1; j < members; j++)
+        if (ranks[j] < ranks[i]) begin
+          int swap;
+          swap = ranks[i];
+          ranks[i] = ranks[j];
+          ranks[j] = swap;
+          swap = burst_pair[i];
+          burst_pair[i] = burst_pair[j];
+          burst_pair[j] = swap;
+        end
+    burst_size = members;
+    burst_seen = 0;
+    burst_start = cycle + 2;
+    burst_out = o;
+    for (int waited = 0; waited < 40 && burst_seen < burst_size; waited++)
+      step(1);
+    step(1);
+    if (burst_seen < burst_size)
+      fail($sformatf("arbiter order: %s output sent %0d of a burst of %0d flits", port_name(o), burst_seen, burst_size));
+    burst_out = -1;
+  endtask
+
+  function automatic int feeders_of(int o, output int feeders [PORT_N]);
+    int count;
+    count = 0;
+    for (int p = 0; p < PORT_N; p++)
+      if (p != o && legal_count[p][o] > 0) begin
+        feeders[count] = p;
+        count++;
+      end
+    return count;
+  endfunction
+
+  // Every (input, channel) pair of every output is granted alone and then meets
+  // one pair of each other input, every channel of which takes a turn. The lone
+  // grant must put it behind all of them, which checks each bit of the order.
+  task automatic arbiter_sweep();
+    int feeders [PORT_N];
+    int count;
+    all_receivers(RCV_FAST);
+    for (int o = 0; o < PORT_N; o++) begin
+      count = feeders_of(o, feeders);
+      for (int f = 0; f < count; f++)
+        for (int vc = 0; vc < VC_N; vc++)
+          for (int turn = 0; turn < VC_N; turn++) begin
+            burst_input[0] = feeders[f];
+            burst_vc[0] = vc;
+            run_burst(o, 1);
+            for (int k = 1; k < count; k++) begin
+              burst_input[k] = feeders[(f + k) % count];
+              burst_vc[k] = (vc + turn + k) % VC_N;
+            end
+            run_burst(o, count);
+          end
+    end
+    drain();
+  endtask
+
+  // Random subsets of at least two inputs on random channels.
+  task automatic arbiter_bursts(int rounds);
+    int feeders [PORT_N];
+    int count;
+    int members;
+    all_receivers(RCV_FAST);
+    for (int round = 0; round < rounds; round++)
+      for (int k = 0; k < PORT_N; k++) begin
+        int o;
+        o = (k + round) % PORT_N;
+        count = feeders_of(o, feeders);
+        members = 0;
+        for (int i = 0; i < count; i++)
+          if (count <= 2 || rand_range(4) != 0) begin
+            burst_input[members] = feeders[i];
+            members++;
+          end
+        if (members < 2) begin
+          burst_input = feeders;
+          members = count;
+        end
+        for (int i = 0; i < members; i++)
+          burst_vc[i] = rand_range(VC_N);
+        run_burst(o, members);
+      end
+    drain();
   endtask
 
   task automatic run_contention();
     int share;
     set_config(3, 3, 0, 0, 7, 7);
     starve_bound = 64;
+
+    // arbiter order from reset: every pair, then random bursts
+    arbiter_sweep();
+    arbiter_bursts(20);
 
     // four inputs on one output, one channel each
     gen(PORT_NORTH, port_bit(PORT_SOUTH), 4'b0001, 100);
@@ -1398,6 +1741,9 @@ module xp_tb;
     starve_on = 1'b0;
     $display("longest wait for a grant: north %0d east %0d west %0d cycles", starve_worst[PORT_NORTH],
              starve_worst[PORT_EAST], starve_worst[PORT_WEST]);
+
+    // arbiter order after the traffic above
+    arbiter_bursts(20);
   endtask
 
   task automatic run_errors();
@@ -1556,6 +1902,83 @@ module xp_tb;
     apb_write(REG_ERR_STATUS, 32'h003F_0000);
     status_expect = '0;
     check_status("underflow bits cleared");
+
+    // every bit of every limit field, each limit seen on a stalled link
+    for (int r = 0; r < 4; r++) begin
+      int values [4] = '{5, 10, 21, 26};
+      int limits [VC_N];
+      for (int v = 0; v < VC_N; v++)
+        limits[v] = values[(r + v) % 4];
+      write_limits(limits[0], limits[1], limits[2], limits[3]);
+      rcv_mode[PORT_EAST] = RCV_STALL;
+      for (int v = 0; v < VC_N; v++)
+        for (int i = 0; i < cap + 2; i++)
+          queue_legal(PORT_WEST, PORT_EAST, v);
+      step(250);
+      for (int v = 0; v < VC_N; v++)
+        expect_occupancy(PORT_EAST, v, limit_in_force(PORT_EAST, hol_depth, limits[v]),
+                         $sformatf("stalled east link with limits %0d %0d %0d %0d", limits[0], limits[1], limits[2],
+                                   limits[3]));
+      write_limits(cap, cap, cap, cap);
+      drain();
+    end
+
+    channel_round_robin(18);
+  endtask
+
+  // One input's channels wait behind a limit of 0 and become eligible together
+  // when the limit returns. The input picks them round robin from the channel
+  // of its last pick, which idle cycles must not move. Every input takes a turn.
+  task automatic channel_round_robin(int cases);
+    int cap;
+    int p;
+    int o;
+    int last;
+    logic [VC_N-1:0] waiting;
+    int expected [VC_N];
+    int count;
+    cap = default_limit();
+    all_receivers(RCV_FAST);
+    for (int c = 0; c < cases; c++) begin
+      p = c % PORT_N;
+      o = rand_range(PORT_N);
+      while (legal_count[p][o] == 0)
+        o = (o + 1) % PORT_N;
+      last = rand_range(VC_N);
+      waiting = 4'(rand32());
+      while ($countones(waiting) < 2)
+        waiting = 4'(rand32());
+      queue_legal(p, o, last);
+      step(12 + rand_range(8));
+      write_limits(0, 0, 0, 0);
+      for (int v = 0; v < VC_N; v++)
+        if (waiting[v])
+          queue_legal(p, o, v);
+      step(10 + rand_range(30));
+      depart_port = o;
+      depart_count = 0;
+      write_limits(cap, cap, cap, cap);
+      step(20);
+      depart_port = -1;
+      count = 0;
+      while (waiting != '0) begin
+        last = rr_next(last, waiting);
+        expected[count] = last;
+        waiting[last] = 1'b0;
+        count++;
+      end
+      if (depart_count != count)
+        fail($sformatf("channel round robin: %0d flits from %s left on %s, %0d were waiting", depart_count,
+                       port_name(p), port_name(o), count));
+      else
+        for (int i = 0; i < count; i++)
+          if (depart_src[i] != p || depart_vc[i] != expected[i]) begin
+            fail($sformatf("channel round robin: departure %0d from the %s input is channel %0d, expected %0d",
+                           i + 1, port_name(p), depart_vc[i], expected[i]));
+            break;
+          end
+      drain();
+    end
   endtask
 
   task automatic run_core_reset();
@@ -1563,11 +1986,16 @@ module xp_tb;
     int snap_cycle;
     int release_cycle;
     int limit;
+    int latency_normal;
+    string mode;
     limit = default_limit();
     set_config(4, 2, 1, 0, 6, 5);
     write_limits(limit, limit, 10, limit);
 
-    for (int round = 0; round < 2; round++) begin
+    // the third round bypasses the reset synchronizer with scan_mode
+    latency_normal = -1;
+    for (int round = 0; round < 3; round++) begin
+      scan_mode = (round == 2);
       // traffic on every port, with one link stalled so inputs are full
       for (int p = 0; p < PORT_N; p++)
         gen(p, ALL_PORTS, 4'hF, 80, -1, 5, 5);
@@ -1586,31 +2014,39 @@ module xp_tb;
           snap_cycle = cycle;
         end
       join_none
-      core_reset(40, (round == 0) ? PORT_WEST : PORT_LOCAL);
+      // first flits in the first cycle the ports accept, one of them watched
+      first_port = (round == 1) ? PORT_VERT : PORT_EAST;
+      first_left = 1'b0;
+      first_latency = -1;
+      first_mark = 1'b1;
+      // Generated traffic pauses around the release, so the first flits meet the
+      // same traffic in every round and their latencies can be compared.
+      for (int p = 0; p < PORT_N; p++)
+        gen_on[p] = 1'b0;
+      core_reset(40, (round == 1) ? PORT_LOCAL : PORT_WEST, 1'b1);
       release_cycle = cycle;
       if (snap_done && snap_cycle < release_cycle)
         fail("snapshot write completed while rst_n was asserted");
       rcv_mode[PORT_NORTH] = RCV_RANDOM;
-      // first flits in the first cycle the ports accept, one of them watched
-      first_port = (round == 0) ? PORT_EAST : PORT_VERT;
-      first_left = 1'b0;
-      first_mark = 1'b1;
-      for (int p = 0; p < PORT_N; p++) begin
-        int queued;
-        queued = 0;
-        for (int o = 0; o < PORT_N; o++)
-          if (legal_count[p][o] > 0 && queued < 3) begin
-            queue_legal(p, o, queued);
-            queued++;
-          end
-      end
-      step(300);
+      step(30);
+      for (int p = 0; p < PORT_N; p++)
+        gen_on[p] = 1'b1;
+      step(270);
+      mode = scan_mode ? " in scan mode" : "";
       if (!first_left)
-        fail($sformatf("core reset: the %s flit offered in the cycle before the third clk edge after rst_n rose was not delivered",
+        fail($sformatf("core reset%s: the %s flit offered in the first cycle the core accepts was not delivered", mode,
                        port_name(first_port)));
+      $display("core reset round %0d%s: first %s flit left %0d cycles after it was taken", round, mode,
+               port_name(first_port), first_latency);
+      if (round == 0)
+        latency_normal = first_latency;
+      else if (round == 2 && first_latency != latency_normal)
+        fail($sformatf("core reset in scan mode: first east flit left %0d cycles after it was taken, %0d without scan mode",
+                       first_latency, latency_normal));
       wait (snap_done);
       drain();
     end
+    scan_mode = 1'b0;
 
     // routing after the reset still uses the programmed coordinates
     uncontended_phase(1'b0);
@@ -1631,6 +2067,7 @@ module xp_tb;
     logic [31:0] rdata;
     logic slverr;
     int limit;
+    int normal_waits;
     limit = default_limit();
     set_config(2, 5, 1, 0, 6, 6);
 
@@ -1704,6 +2141,59 @@ module xp_tb;
     build_dest_tables();
     step(4);
     uncontended_phase(1'b0);
+
+    register_sweep();
+
+    // presetn in scan mode, which bypasses the synchronizer: an access right after
+    // the release takes no longer than one in normal operation
+    apb_read(REG_ID, rdata);
+    normal_waits = apb_last_waits;
+    apb_write(REG_MESH, 32'h0000_0035);
+    scan_mode = 1'b1;
+    step(3);
+    #1.3;
+    presetn = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      @(negedge pclk);
+      if (apb_pready !== 1'b0)
+        fail("apb_pready is not low while presetn is asserted in scan mode");
+    end
+    #4.1;
+    presetn = 1'b1;
+    apb_access(1'b0, REG_ID, '0, 4'h0, rdata, slverr);
+    if (slverr !== 1'b0 || rdata[31:8] !== ID_CODE)
+      fail($sformatf("first access after presetn in scan mode read ID 0x%08h, pslverr %b", rdata, slverr));
+    if (apb_last_waits != normal_waits)
+      fail($sformatf("first access after presetn in scan mode waited %0d cycles, %0d in normal operation",
+                     apb_last_waits, normal_waits));
+    check_reset_values("registers after presetn in scan mode");
+    repeat (3) @(posedge pclk);
+    scan_mode = 1'b0;
+    set_config(1, 6, 0, 0, 7, 7);
+    uncontended_phase(1'b0);
+  endtask
+
+  // Every bit of every configuration field is written as 0 and as 1, and each
+  // write is read back. The values are 5, 10, 21 and 26 in turn, then all ones
+  // (a limit of 31, which is clamped in use) and all zeros.
+  task automatic register_sweep();
+    int values [4] = '{5, 10, 21, 26};
+    int limit;
+    limit = default_limit();
+    for (int r = 0; r < 4; r++)
+      apb_write(REG_CREDIT_LIMIT, limit_word(values[r], values[(r + 1) % 4], values[(r + 2) % 4], values[(r + 3) % 4]));
+    apb_write(REG_CREDIT_LIMIT, 32'hFFFF_FFFF);
+    apb_write(REG_CREDIT_LIMIT, 32'h0);
+    apb_write(REG_COORD, coord_word(make_cfg(5, 2, 1, 0, 7, 7)));
+    apb_write(REG_COORD, coord_word(make_cfg(2, 5, 0, 1, 7, 7)));
+    apb_write(REG_COORD, 32'hFFFF_FFFF);
+    apb_write(REG_COORD, 32'h0);
+    apb_write(REG_MESH, mesh_word(make_cfg(0, 0, 0, 0, 5, 2)));
+    apb_write(REG_MESH, mesh_word(make_cfg(0, 0, 0, 0, 2, 5)));
+    apb_write(REG_MESH, 32'hFFFF_FFFF);
+    apb_write(REG_MESH, 32'h0);
+    apb_write(REG_CREDIT_LIMIT, limit_word(limit, limit, limit, limit));
+    set_config(cfg.x, cfg.y, cfg.z, cfg.x_west, cfg.cols_m1, cfg.rows_m1);
   endtask
 
   task automatic run_error_counts();
@@ -1761,6 +2251,216 @@ module xp_tb;
     wrp_update = 1'b1;
     step(1);
     wrp_update = 1'b0;
+  endtask
+
+  // DIE WRAPPER CELLS
+  // Chain positions: 0 rx_valid, 1-2 rx_vc, 3-322 rx_flit, 323-326 tx_credit (inward),
+  // 327 tx_valid, 328-329 tx_vc, 330-649 tx_flit, 650-653 rx_credit (outward).
+  localparam int WRAP_TX_CREDIT = 323;
+  localparam int WRAP_OUTWARD = 327;
+
+  function automatic logic [WRAP_CELLS-1:0] bond_pins();
+    return {rx_credit[4], tx_flit[4], tx_vc[4], tx_valid[4], tx_credit[4], rx_flit[4], rx_vc[4], rx_valid[4]};
+  endfunction
+
+  function automatic bit extest_check(logic [WRAP_CELLS-1:0] expected, string what);
+    logic [WRAP_CELLS-1:0] pins;
+    pins = bond_pins();
+    for (int i = WRAP_OUTWARD; i < WRAP_CELLS; i++)
+      if (pins[i] !== expected[i]) begin
+        fail($sformatf("wrp_extest %s: bond output of cell %0d is %b, its update flop holds %b", what, i, pins[i],
+                       expected[i]));
+        return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  // Captures at the next edge, shifts the chain out and compares every cell with its pin.
+  task automatic wrapper_capture(string what);
+    logic [WRAP_CELLS-1:0] seen;
+    wrap_snapped = 1'b0;
+    wrp_capture = 1'b1;
+    step(1);
+    wrp_capture = 1'b0;
+    wrp_shift = 1'b1;
+    for (int k = 0; k < WRAP_CELLS; k++) begin
+      seen[WRAP_CELLS - 1 - k] = wrp_so;
+      step(1);
+    end
+    wrp_shift = 1'b0;
+    if (!wrap_snapped) begin
+      fail("bench: capture edge not seen");
+      return;
+    end
+    wrap_seen_one = wrap_seen_one | wrap_snapshot;
+    wrap_seen_zero = wrap_seen_zero | ~wrap_snapshot;
+    if (seen !== wrap_snapshot)
+      for (int i = 0; i < WRAP_CELLS; i++)
+        if (seen[i] !== wrap_snapshot[i]) begin
+          fail($sformatf("wrapper capture %s: cell %0d shifted out %b, pin was %b", what, i, seen[i],
+                         wrap_snapshot[i]));
+          break;
+        end
+  endtask
+
+  // Drives the bond inputs for the next edge only. A valid flit must be one
+  // that the vertical input drops, and is counted as such.
+  task automatic force_bond_inputs(logic valid, logic [VC_W-1:0] vc, logic [FLIT_W-1:0] flit,
+                                   logic [VC_N-1:0] credit);
+    rx_valid[PORT_VERT] = valid;
+    rx_vc[PORT_VERT] = vc;
+    rx_flit[PORT_VERT] = flit;
+    tx_credit[PORT_VERT] = credit;
+    if (valid) begin
+      if (route_flit(PORT_VERT, flit, cfg) != ROUTE_ILLEGAL)
+        fail("bench: a forced bond flit would be forwarded");
+      inj_illegal[PORT_VERT]++;
+      status_expect[8 + PORT_VERT] = 1'b1;
+      if (!parity_ok(flit)) begin
+        inj_parity[PORT_VERT]++;
+        status_expect[PORT_VERT] = 1'b1;
+      end
+    end
+    // a credit with nothing outstanding on the vertical output
+    if (credit != '0)
+      status_expect[16 + PORT_VERT] = 1'b1;
+  endtask
+
+  // A flit outside the scoreboard on the local input for one cycle, on a sender credit.
+  task automatic raw_local_flit(logic [FLIT_W-1:0] flit, int vc);
+    rx_valid[PORT_LOCAL] = 1'b1;
+    rx_vc[PORT_LOCAL] = vc[1:0];
+    rx_flit[PORT_LOCAL] = flit;
+    snd_credit[PORT_LOCAL][vc]--;
+  endtask
+
+  // Header for the given destination with good parity over random data bits.
+  function automatic logic [FLIT_W-1:0] flit_to(int x, int y, int z);
+    logic [FLIT_W-1:0] flit;
+    flit = rand_bits();
+    flit[DST_X_LSB +: 3] = x[2:0];
+    flit[DST_Y_LSB +: 3] = y[2:0];
+    flit[DST_Z_BIT] = z[0];
+    return set_parity(flit, 1'b1);
+  endfunction
+
+  // Every cell captures its pin at 0 and at 1. The bond outputs carry a flit and
+  // its complement, which the configurations (3,3,0) and (4,4,1) both send to
+  // the bond because their vertical destinations are complements as well.
+  task automatic wrapper_pin_captures();
+    logic [FLIT_W-1:0] base;
+    logic [FLIT_W-1:0] ones;
+    int waited;
+    base = flit_to(3, 3, 1);
+    ones = '1;
+    wrap_mode = 1'b1;
+    vert_echo = 1'b1;
+    for (int side = 0; side < 2; side++) begin
+      set_config(3 + side, 3 + side, side, 0, 7, 7);
+      raw_local_flit(side ? ~base : base, side ? 2 : 1);
+      waited = 0;
+      step(1);
+      while (tx_valid[PORT_VERT] !== 1'b1 && waited < 30) begin
+        step(1);
+        waited++;
+      end
+      if (tx_valid[PORT_VERT] !== 1'b1 || tx_flit[PORT_VERT] !== (side ? ~base : base))
+        fail("bench: the flit for the wrapper capture did not reach the bond");
+      if (side == 0)
+        force_bond_inputs(1'b1, 2'd3, ones, 4'hF);
+      else
+        force_bond_inputs(1'b0, 2'd0, '0, 4'h0);
+      wrapper_capture(side ? "of a complement flit" : "of a flit");
+      step(4);
+      if (side == 0)
+        force_bond_inputs(1'b0, 2'd0, '0, 4'h0);
+      else
+        force_bond_inputs(1'b0, 2'(rand32()), rand_bits(), 4'h0);
+      wrapper_capture("with the bond idle");
+    end
+    // each credit to the bond, from a dropped flit on its channel
+    for (int v = 0; v < VC_N; v++) begin
+      force_bond_inputs(1'b1, 2'(v), ones, 4'h0);
+      waited = 0;
+      step(1);
+      while (rx_credit[PORT_VERT][v] !== 1'b1 && waited < 20) begin
+        step(1);
+        waited++;
+      end
+      if (rx_credit[PORT_VERT][v] !== 1'b1)
+        fail($sformatf("bench: no credit on bond channel %0d for the wrapper capture", v));
+      wrapper_capture($sformatf("of a credit on channel %0d", v));
+    end
+    vert_echo = 1'b0;
+    for (int i = 0; i < WRAP_CELLS; i++)
+      if (!wrap_seen_one[i] || !wrap_seen_zero[i]) begin
+        fail($sformatf("bench: wrapper cell %0d was never captured at %0d", i, wrap_seen_one[i] ? 0 : 1));
+        break;
+      end
+    step(20);
+    apb_write(REG_ERR_STATUS, 32'h1 << (16 + PORT_VERT));
+    status_expect[16 + PORT_VERT] = 1'b0;
+    check_status("error status after the wrapper captures");
+  endtask
+
+  // In inward-facing test the core takes every bond input from its update flop,
+  // while the shift flops hold the complement.
+  task automatic wrapper_intest_cells();
+    logic [FLIT_W-1:0] base;
+    logic [WRAP_CELLS-1:0] update;
+    logic [WRAP_CELLS-1:0] shifted;
+    base = flit_to(3, 3, 0);
+    for (int side = 0; side < 2; side++) begin
+      set_config(3 + side, 3 + side, side, 0, 7, 7);
+      update = {rand_bits(), rand_bits(), rand_bits()};
+      update[0] = 1'b1;
+      update[2:1] = side ? 2'd2 : 2'd1;
+      update[322:3] = side ? ~base : base;
+      update[326:323] = 4'h0;
+      shifted = ~update;
+      shifted[0] = 1'b0;
+      shifted[326:323] = 4'hF;
+      for (int v = 0; v < VC_N; v++)
+        wrap_credits[v] = 0;
+      wrapper_update(update);
+      wrapper_shift(shifted);
+      // an update flop that toggles would match on every second edge only
+      step(side);
+      raw_expect_flit = update[322:3];
+      raw_expect_vc = update[2:1];
+      raw_expect_count = 0;
+      raw_expect_on = 1'b1;
+      wrp_intest = 1'b1;
+      step(1);
+      wrp_intest = 1'b0;
+      step(30);
+      raw_expect_on = 1'b0;
+      if (raw_expect_count != 1)
+        fail($sformatf("wrp_intest: %0d flits from the update flops reached the local port, expected one",
+                       raw_expect_count));
+      for (int v = 0; v < VC_N; v++)
+        if (wrap_credits[v] != ((v == int'(update[2:1])) ? 1 : 0))
+          fail($sformatf("wrp_intest: %0d credits on bond channel %0d after a flit on channel %0d", wrap_credits[v],
+                         v, update[2:1]));
+    end
+    check_status("error status after inward-facing flits");
+
+    // each credit cell, seen by the vertical output as a credit with nothing outstanding
+    for (int v = 0; v < VC_N; v++) begin
+      update = '0;
+      update[WRAP_TX_CREDIT + v] = 1'b1;
+      wrapper_update(update);
+      wrapper_shift('0);
+      step(v % 2);
+      wrp_intest = 1'b1;
+      step(1);
+      wrp_intest = 1'b0;
+      status_expect[16 + PORT_VERT] = 1'b1;
+      check_status($sformatf("wrp_intest credit on channel %0d", v));
+      apb_write(REG_ERR_STATUS, 32'h1 << (16 + PORT_VERT));
+      status_expect[16 + PORT_VERT] = 1'b0;
+    end
+    check_status("error status after the inward-facing credits");
   endtask
 
   task automatic run_die_flip();
@@ -1821,10 +2521,10 @@ module xp_tb;
     end
     walk_check = 1'b0;
 
-    // chain length: a pattern appears on wrp_so 654 shifts later
+    // chain length: a pattern appears on wrp_so 654 shifts later, every bit of it
     pattern = {rand_bits(), rand_bits(), rand_bits()};
     wrp_shift = 1'b1;
-    for (int k = 0; k < WRAP_CELLS + 64; k++) begin
+    for (int k = 0; k < 2 * WRAP_CELLS; k++) begin
       if (k >= WRAP_CELLS && wrp_so !== pattern[(k - WRAP_CELLS) % WRAP_CELLS])
         fail($sformatf("wrapper chain: wrp_so after %0d shifts is %b, expected bit %0d shifted in %0d edges earlier",
                        k, wrp_so, (k - WRAP_CELLS) % WRAP_CELLS, WRAP_CELLS));
@@ -1840,26 +2540,11 @@ module xp_tb;
     all_receivers(RCV_RANDOM, 2);
     for (int round = 0; round < 3; round++) begin
       step(20 + rand_range(20));
-      wrap_snapped = 1'b0;
-      wrp_capture = 1'b1;
-      step(1);
-      wrp_capture = 1'b0;
-      wrp_shift = 1'b1;
-      for (int k = 0; k < WRAP_CELLS; k++) begin
-        seen[WRAP_CELLS - 1 - k] = wrp_so;
-        step(1);
-      end
-      wrp_shift = 1'b0;
-      if (!wrap_snapped)
-        fail("bench: capture edge not seen");
-      else if (seen !== wrap_snapshot)
-        for (int i = 0; i < WRAP_CELLS; i++)
-          if (seen[i] !== wrap_snapshot[i]) begin
-            fail($sformatf("wrapper capture: cell %0d shifted out %b, pin was %b", i, seen[i], wrap_snapshot[i]));
-            break;
-          end
+      wrapper_capture("during traffic");
     end
     drain();
+
+    wrapper_pin_captures();
 
     // outward-facing test drives the bond outputs from the update flops
     wrap_mode = 1'b1;
@@ -1875,8 +2560,22 @@ module xp_tb;
     if (tx_valid[PORT_VERT] !== pattern[327] || tx_vc[PORT_VERT] !== pattern[329:328] ||
         tx_flit[PORT_VERT] !== pattern[649:330] || rx_credit[PORT_VERT] !== pattern[653:650])
       fail("wrp_extest: bond outputs do not show the update flops");
+    extest_check(pattern, "after the update");
+    // the update flops hold while the chain shifts the next pattern in
+    wrp_shift = 1'b1;
+    for (int k = 0; k < WRAP_CELLS; k++) begin
+      wrp_si = ~pattern[WRAP_CELLS - 1 - k];
+      step(1);
+      if (!extest_check(pattern, "while the chain shifts with wrp_update low"))
+        break;
+    end
+    wrp_shift = 1'b0;
+    wrp_si = 1'b0;
     pattern = ~pattern;
-    wrapper_update(pattern);
+    wrp_update = 1'b1;
+    step(1);
+    wrp_update = 1'b0;
+    extest_check(pattern, "after the second update");
     step(1);
     if (tx_valid[PORT_VERT] !== pattern[327] || tx_flit[PORT_VERT] !== pattern[649:330] ||
         rx_credit[PORT_VERT] !== pattern[653:650])
@@ -1910,6 +2609,7 @@ module xp_tb;
     if (wrap_credits[2] != 1 || wrap_credits[0] != 0 || wrap_credits[1] != 0 || wrap_credits[3] != 0)
       fail($sformatf("wrp_intest: credits on the bond %0d %0d %0d %0d, expected one on channel 2", wrap_credits[0],
                      wrap_credits[1], wrap_credits[2], wrap_credits[3]));
+    wrapper_intest_cells();
     wrapper_update('0);
     step(4);
     wrap_mode = 1'b0;
@@ -2018,6 +2718,109 @@ module xp_tb;
     idle_noise = 1'b0;
   endtask
 
+  // RUN PROCESSES
+  // Each run is a process of its own, so the simulator compiles every run as a
+  // separate routine rather than one very large one.
+  bit run_go = 1'b0;
+  bit run_done = 1'b0;
+
+  initial begin
+    wait (run_go);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "single_channel") begin
+      run_single_channel();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "local_port") begin
+      run_local_port();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "backed_up_routes") begin
+      run_backed_up_routes();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "contention") begin
+      run_contention();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "bad_headers") begin
+      run_errors();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "credit_limit") begin
+      run_credit_limit();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "apb_reset") begin
+      run_apb_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "error_counts") begin
+      run_error_counts();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "die_flip") begin
+      run_die_flip();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "random") begin
+      run_counterexamples();
+      run_random();
+      run_done = 1'b1;
+    end
+  end
+
   // MAIN SEQUENCE
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2104,20 +2907,10 @@ module xp_tb;
 
     $display("run %s, seed %0d, clock period %0.4f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload": run_workload();
-      "single_channel": run_single_channel();
-      "local_port": run_local_port();
-      "backed_up_routes": run_backed_up_routes();
-      "contention": run_contention();
-      "bad_headers": run_errors();
-      "credit_limit": run_credit_limit();
-      "core_reset": run_core_reset();
-      "apb_reset": run_apb_reset();
-      "error_counts": run_error_counts();
-      "die_flip": run_die_flip();
-      "random": begin
-        run_counterexamples();
-        run_random();
+      "workload", "single_channel", "local_port", "backed_up_routes", "contention", "bad_headers", "credit_limit",
+      "core_reset", "apb_reset", "error_counts", "die_flip", "random": begin
+        run_go = 1'b1;
+        wait (run_done);
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
