@@ -12,7 +12,9 @@ from netlist_ports import module_ports
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 PARAMETER = re.compile(r"\b(?:localparam|parameter)\s+(?:int\s+|integer\s+)?(\w+)\s*=\s*([^;,)]+)")
 ANSI_PORT = re.compile(r"\b(input|output)\s+(?:logic|wire)?\s*(?:\[([^:\]]+):([^\]]+)\]\s*)?(\w+)")
-CONTROL = re.compile(r"(_valid|_credit)$|^(apb_pready|apb_pslverr|wrp_so|scan_out)$")
+# scan_out and wrp_so carry shift data, which is unknown until a pattern has
+# been shifted in, so only the handshake and flow-control outputs are held.
+CONTROL = re.compile(r"(_valid|_credit)$|^(apb_pready|apb_pslverr)$")
 CLOCKS = {"clk": 444, "pclk": 5000}   # half periods in ps
 RESETS = ("rst_n", "presetn")
 RESET_CYCLES = 8       # of pclk, so that the slow domain's synchronizer also acts
