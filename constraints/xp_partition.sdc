@@ -52,6 +52,18 @@ proc port_budget {func_ps} {
   return $func_ps
 }
 
+# The crossbar data and the grant reach a register through one gate, so a
+# minimum of 0 ps left no window between setup at SS and hold at FF. Their
+# earliest arrival is a top register's clock to output and at least one gate
+# of the crossbar or arbiter, which flat timing holds at FF. Scan shift keeps
+# no minimum.
+proc port_floor {func_ps} {
+  if {$::mode eq "shift"} {
+    return 0
+  }
+  return $func_ps
+}
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -59,7 +71,7 @@ set outside [at_mean_arrival clk]
 set crossbar_inputs {xb_in_valid xb_in_vc}
 set_input_delay {*}$outside -max [port_budget 450] [get_ports $crossbar_inputs]
 set_input_delay {*}$outside -max [port_budget 765] [get_ports xb_in_flit]
-set_input_delay {*}$outside -min 0 [get_ports [concat $crossbar_inputs xb_in_flit]]
+set_input_delay {*}$outside -min [port_floor 30] [get_ports [concat $crossbar_inputs xb_in_flit]]
 set_output_delay {*}$outside -max [port_budget 420] [get_ports xb_out_flit]
 set_output_delay {*}$outside -min 0 [get_ports xb_out_flit]
 
@@ -69,7 +81,7 @@ set_output_delay {*}$outside -max [port_budget 740] [get_ports $requests]
 set_output_delay {*}$outside -min 0 [get_ports $requests]
 set_input_delay {*}$outside -max [port_budget 775] [get_ports sa_grant]
 set_input_delay {*}$outside -max [port_budget 280] [get_ports sa_credit_ok]
-set_input_delay {*}$outside -min 0 [get_ports {sa_grant sa_credit_ok}]
+set_input_delay {*}$outside -min [port_floor 30] [get_ports {sa_grant sa_credit_ok}]
 
 # CONFIGURATION AND ERRORS
 set configuration [get_ports cfg_*]
