@@ -10,7 +10,7 @@ set_wire_rc -clock -layer M5
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, so that the next level sees one known pin load and drive.
 # They are kept from the repairs, which would otherwise fold some into the logic or turn them into delay cells.
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_SL
 set_dont_touch [get_cells -quiet {input* output*}]
 detailed_placement
 

@@ -46,12 +46,16 @@ if {[llength $hold_buffers]} {
   remove_buffers $hold_buffers
 }
 # A hold margin just under zero keeps the repair from padding ends that already meet hold, which cost the input
-# ports 30 ps of setup.
+# ports 30 ps of setup. The room that extraction needs comes instead from 3 ps more hold uncertainty than the
+# constraints give, set for the repair alone.
 set hold_margin -0.1
+set hold_uncertainty 13
 repair_design
 repair_timing -setup
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 repair_timing -hold -hold_margin $hold_margin
 read_sdc $shift_sdc
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 repair_timing -hold -hold_margin $hold_margin
 read_sdc $env(SDC)
 detailed_placement
@@ -63,6 +67,27 @@ puts [format "after repair: setup at ss %.1f ps, hold at ff %.1f ps" \
 # ANTENNAS
 # The kit's LEF has no antenna rules, so this is a check that finds nothing unless they are added.
 set antenna_violations [check_antennas -report_file [file join $results reports route.antenna.rpt]]
+
+# BOND PIN METAL
+# The router reaches a bond pin with a short stub, which alone is under the M6 minimum area wherever the pin shape
+# does not count as metal. Each bond pin gets a wire of its own outline on its net, before detailed routing, so
+# that the router keeps its end-of-line and corner spacing to other nets.
+if {[info exists bond_layer]} {
+  set layer [[ord::get_db_tech] findLayer $bond_layer]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          set wire [odb::dbSWire_create [$bterm getNet] ROUTED]
+          odb::dbSBox_create $wire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+  }
+}
 
 # DETAILED ROUTE
 # A fixed thread count keeps the route the same from run to run.
@@ -79,26 +104,6 @@ if {[file exists $drc_report]} {
     }
   }
   close $channel
-}
-
-# BOND PIN METAL
-# The router reaches a bond pin with a short stub, which alone is under the M6 minimum area wherever the pin shape
-# does not count as metal. Each bond pin gets a wire of its own outline on its net.
-if {[info exists bond_layer]} {
-  set layer [[ord::get_db_tech] findLayer $bond_layer]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        if {[$box getTechLayer] eq $layer} {
-          set wire [odb::dbSWire_create [$bterm getNet] ROUTED]
-          odb::dbSBox_create $wire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-      }
-    }
-  }
 }
 
 # FILL

@@ -47,14 +47,33 @@ hold buffers removed, delay cells allowed       -118.5 ps      -25.7 ns      +4.
 hold buffers removed, delay cells barred        -75.2 ps       -12.7 ns      +2.7 ps
 ==============================================  =============  ============  ============
 
-Hold is kept met, and the miss stays on the input port paths. On the routed layouts, extracted:
+Hold is kept met, and the miss stays on the input port paths.
 
-==========  =============  ============  ============
-level       WNS at SS      TNS at SS     hold at FF
-==========  =============  ============  ============
-xp_port     -70.0 ps       -17.4 ns      +2.6 ps
-xp_vport    -87.2 ps       -14.5 ns      +4.1 ps
-==========  =============  ============  ============
+Padding and port buffers
+------------------------
+
+The first whole sign-off run then found 15 ports with no buffer of their own, which the repairs had folded into
+the logic, and the hold repair still padded ends that already met hold. On ``xb_in_flit[127]`` two hold buffers
+(BUFx4 and BUFx2, 72 ps at SS) left hold met at FF by 23 ps. The port buffers are now kept from the repairs
+(``set_dont_touch``), and the route stage repairs hold with a margin of -0.1 ps, which stops the padding. From one
+tree database of ``xp_port``:
+
+==============================  =============  ============  ============
+hold margin on global routes    WNS at SS      TNS at SS     hold at FF
+==============================  =============  ============  ============
+0 ps                            -90.2 ps       -28.9 ns      +7.7 ps
+-0.1 ps                         -59.3 ps       -21.7 ns      +2.9 ps
+==============================  =============  ============  ============
+
+Routed with RVT port buffers, ``xp_port`` ended at -58.2 ps and -21.6 ns. SLVT port buffers took the TNS to
+-13.4 ns, for a WNS of -75.3 ps on one path whose hold repair chose a BUFx4. We kept SLVT, since it leaves fewer
+ends failing.
+
+With the margin under zero, sign-off found hold missed by 0.19 ps at FF on two ``xb_in_flit`` ends of the new
+netlist, where the layout tool had read +0.1 ps. The route stage now repairs hold against 3 ps more hold
+uncertainty than the constraints give, with the margin still under zero. That run met hold by 8.2 ps and missed
+setup by 81.0 ps, against 47.6 ps with 1 ps more uncertainty, so the padding is not gone. The final figures are in
+the table of runs.
 
 Open
 ----
@@ -62,5 +81,5 @@ Open
 The layout can't close both checks on these ports while their minimum input delay is 0 ps. The launching register
 in the top has a clock-to-output of its own, so a minimum input delay near that figure (about 20 ps at FF) would
 take the delay cells off these paths. The maximum budgets were also raised from 745 to 765 ps (``xb_in_flit``) and
-from 760 to 775 ps (``sa_grant``) while these stages were written, which took 20 and 15 ps of the window. Both are for the constraints' owner, and
-the misses are listed in the sign-off pending list until then.
+from 760 to 775 ps (``sa_grant``) while these stages were written, which took 20 and 15 ps of the window. Both
+are for the constraints' owner, and the misses are listed in the sign-off pending list until then.

@@ -1,10 +1,12 @@
 Layout runs
 ===========
 
-Each row is one run of the partition flow past placement, on the committed flow (e91a3b5) with the stages after
-placement in the working tree. WNS, TNS and hold are the layout tool's own figures at SS and FF, from estimates
-after the tree and from extraction after routing. Area is that of the standard cells and taps, without fill and
-macros. Overflow counts congested gcells at global route, and DRC counts the router's markers.
+Each row is one run of a level's flow past placement. The partitions' runs were on working trees between commits
+e91a3b5 and 821dae7, the last two of them on 821dae7 with the changes that the records below describe. The tile
+(``xp_top``) ran later, on working trees up to b140a1e, and is timed with its partitions' views. WNS, TNS and hold
+are the layout tool's own figures at SS and FF, from estimates after the tree and from extraction after routing.
+Area is that of the standard cells and taps, without fill and macros. Overflow counts congested gcells at global
+route, and DRC counts the router's markers.
 
 ==========  ========  ======  ========  ==========  ========  ========  =====  ======  ==========================
 date        level     stage   WNS (ps)  TNS (ns)    hold      overflow  DRC    area    what changed
@@ -22,11 +24,52 @@ date        level     stage   WNS (ps)  TNS (ns)    hold      overflow  DRC    a
 2026-12-21  xp_port   route   -117.4    -24.7       +5.1      0         0      2645    hold buffers redone at
                                                                                        global route
 2026-12-21  xp_vport  route   -73.0     -16.3       +1.9      0         1962   3379    first route
-2026-12-21  xp_port   route   -70.0     -17.4       +2.6      0         0      2718    barred cells applied, now
-                                                                                       in the flow
-2026-12-21  xp_vport  route   -87.2     -14.5       +4.1      0         0      3460    bond pins on M6 tracks,
-                                                                                       now in the flow
+2026-12-21  xp_port   route   -70.0     -17.4       +2.6      0         0      2718    the kit's barred cells
+                                                                                       kept out of repairs
+2026-12-21  xp_vport  route   -87.2     -14.5       +4.1      0         0      3460    bond pins on M6 tracks
+2026-12-21  xp_port   route   -88.7     -29.6       +7.9      0         0      2733    port buffers kept from
+                                                                                       the repairs
+2026-12-21  xp_port   route   -58.2     -21.6       +2.3      0         0      2707    hold margin -0.1 ps
+2026-12-21  xp_port   route   -75.3     -13.4       +2.9      0         0      2726    SLVT port buffers
+2026-12-21  xp_vport  route   -82.2     -20.5       +4.2      0         81     3505    new netlist, pins 0.16 um
+                                                                                       high
+2026-12-21  xp_vport  route   -74.3     -17.8       +6.6      0         0      3512    pins one wire high, metal
+                                                                                       drawn after routing
+2026-12-21  xp_vport  route   -66.4     -17.5       +4.6      0         0      3498    metal drawn before
+                                                                                       routing, new netlist
+2026-12-21  xp_port   route   -45.9     -10.2       +0.1      0         0      2707    new netlist
+2026-12-21  xp_vport  route   -65.4     -18.0       +6.7      0         0      3505    hold repaired against
+                                                                                       1 ps more uncertainty
+2026-12-21  xp_port   route   -47.6     -11.1       +0.4      0         0      2713    the same
+2026-12-21  xp_port   route   -81.0     -16.9       +8.2      0         0      2728    3 ps more uncertainty
+2026-12-21  xp_vport  route   -67.7     -18.5       +7.7      0         0      3505    the same
+2026-12-21  xp_top    cts     -127.0    -146.6      n/a       n/a       n/a    n/a     partitions hung on the
+                                                                                       tree; stopped in repair
+2026-12-21  xp_top    cts     -13.2     -0.06       -4.2      n/a       n/a    7022    partitions fed from the
+                                                                                       root, delays to match
+2026-12-21  xp_top    route   -586.9    -551.4      n/a       0         n/a    n/a     crosstalk cures (24,134
+                                                                                       buffers); pins off track
+2026-12-21  xp_top    route   -111.3    -0.90       +0.4      0         2265   6829    second M5 track pattern;
+                                                                                       bond terminals 0.5 um
+FINAL_ROW
 ==========  ========  ======  ========  ==========  ========  ========  =====  ======  ==========================
+
+Sign-off
+--------
+
+========  ==============================  ========  =================================================
+level     layout                          run       failed checks
+========  ==============================  ========  =================================================
+xp_port   first route, RVT port buffers   whole     coverage, mutants, slack, electrical, sdc, record
+xp_vport  bond pins 0.032 um high         whole     coverage, mutants, routing, slack
+xp_vport  new netlist                     whole     coverage, mutants, gatesim, routing, slack
+xp_port   new netlist, margin -0.1 ps     whole     coverage, mutants, slack (hold by 0.19 ps)
+xp_port   3 ps more hold uncertainty      whole     coverage, mutants, slack
+xp_vport  3 ps more hold uncertainty      partial   routing, slack
+========  ==============================  ========  =================================================
+
+The gatesim failure came from a bench that did not build while it was being edited. The last ``xp_vport`` run
+took slack, electrical, routing, LVS and clocks alone. Every miss that stands is in the sign-off pending list.
 
 Records
 -------
@@ -34,3 +77,4 @@ Records
 * ``2026-12-21-tree.rst``: the tree cells and the repair order.
 * ``2026-12-21-port-window.rst``: hold and setup on the input ports.
 * ``2026-12-21-route-markers.rst``: the router markers of the first routes.
+* ``2026-12-21-tile-route.rst``: the tile's clock tree, repair on global routes and detailed route.
