@@ -48,7 +48,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=single_channel",
+      "+test=local_port",
+      "+test=backed_up_routes",
+      "+test=contention",
+      "+test=bad_headers",
+      "+test=credit_limit",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=error_counts",
+      "+test=die_flip",
+      "+test=random +seed=1"
     ],
     "instance": "dut.u_port_n"
   },
