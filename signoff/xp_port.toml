@@ -38,12 +38,12 @@ output_ns = [0.0, 0.69]
 [[timing.port]]
 name = ["xb_in_valid", "xb_in_vc*"]
 modes = ["func"]
-input_ns = [0.03, 0.45]
+input_ns = [0.045, 0.45]
 
 [[timing.port]]
 name = ["xb_in_flit*"]
 modes = ["func"]
-input_ns = [0.03, 0.765]
+input_ns = [0.045, 0.765]
 
 [[timing.port]]
 name = ["xb_out_flit*"]
@@ -58,12 +58,12 @@ output_ns = [0.0, 0.74]
 [[timing.port]]
 name = ["sa_grant"]
 modes = ["func"]
-input_ns = [0.03, 0.775]
+input_ns = [0.045, 0.775]
 
 [[timing.port]]
 name = ["sa_credit_ok*"]
 modes = ["func"]
-input_ns = [0.03, 0.28]
+input_ns = [0.045, 0.28]
 
 [[timing.port]]
 name = ["cfg_*"]
