@@ -56,13 +56,9 @@ proc port_budget {func_ps} {
 # minimum of 0 ps left no window between setup at SS and hold at FF. Their
 # earliest arrival is a top register's clock to output (about 25 ps at FF),
 # a gate of the crossbar or arbiter and the wire from the centre, taken as
-# 45 ps, which flat timing holds at FF. Scan shift keeps no minimum.
-proc port_floor {func_ps} {
-  if {$::mode eq "shift"} {
-    return 0
-  }
-  return $func_ps
-}
+# 45 ps in both modes, since it does not depend on the mode. Flat timing
+# holds it at FF.
+set top_floor 45
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -71,7 +67,7 @@ set outside [at_mean_arrival clk]
 set crossbar_inputs {xb_in_valid xb_in_vc}
 set_input_delay {*}$outside -max [port_budget 450] [get_ports $crossbar_inputs]
 set_input_delay {*}$outside -max [port_budget 765] [get_ports xb_in_flit]
-set_input_delay {*}$outside -min [port_floor 45] [get_ports [concat $crossbar_inputs xb_in_flit]]
+set_input_delay {*}$outside -min $top_floor [get_ports [concat $crossbar_inputs xb_in_flit]]
 set_output_delay {*}$outside -max [port_budget 420] [get_ports xb_out_flit]
 set_output_delay {*}$outside -min 0 [get_ports xb_out_flit]
 
@@ -81,7 +77,7 @@ set_output_delay {*}$outside -max [port_budget 740] [get_ports $requests]
 set_output_delay {*}$outside -min 0 [get_ports $requests]
 set_input_delay {*}$outside -max [port_budget 775] [get_ports sa_grant]
 set_input_delay {*}$outside -max [port_budget 280] [get_ports sa_credit_ok]
-set_input_delay {*}$outside -min [port_floor 45] [get_ports {sa_grant sa_credit_ok}]
+set_input_delay {*}$outside -min $top_floor [get_ports {sa_grant sa_credit_ok}]
 
 # CONFIGURATION AND ERRORS
 set configuration [get_ports cfg_*]

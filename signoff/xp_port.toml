@@ -1,10 +1,13 @@
 include = "signoff/xp_port.limits.toml"
 design = "designs/xp_port.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/xp_port/synth.v"
-def = "build/xp_port/final.def"
-gds = "build/xp_port/final.gds"
+synth = "$build/xp_port/synth.v"
+def = "$build/xp_port/final.def"
+gds = "$build/xp_port/final.gds"
 
 [[mode]]
 name = "func"
@@ -89,6 +92,11 @@ input_ns = [0.0, 0.655]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.715]
+
+[[timing.port]]
+name = ["xb_in_*", "sa_grant", "sa_credit_ok*"]
+modes = ["shift"]
+input_ns = [0.045, 6.0]
 
 [[timing.port]]
 name = ["*"]

@@ -1,10 +1,13 @@
 include = "signoff/xp_vport.limits.toml"
 design = "designs/xp_vport.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/xp_vport/synth.v"
-def = "build/xp_vport/final.def"
-gds = "build/xp_vport/final.gds"
+synth = "$build/xp_vport/synth.v"
+def = "$build/xp_vport/final.def"
+gds = "$build/xp_vport/final.gds"
 
 [[mode]]
 name = "func"
@@ -100,6 +103,11 @@ input_ns = [0.0, 0.655]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.715]
+
+[[timing.port]]
+name = ["xb_in_*", "sa_grant", "sa_credit_ok*"]
+modes = ["shift"]
+input_ns = [0.045, 6.0]
 
 [[timing.port]]
 name = ["*"]
