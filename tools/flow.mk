@@ -5,3 +5,7 @@ SYNTHESIZE = tools/synthesize.sh
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 EQUIVALENCE = tools/equivalence.py
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+SIMULATE = poppy sim --threads $(THREADS)
+
+# Settings of the layout tool for the tile's placement, tree and routing stages, which OpenROAD has no command for
+export TILE_SETTINGS := tools/tile_settings.tcl
