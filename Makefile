@@ -8,6 +8,8 @@ STAMP := python3 scripts/stamp.py
 # CONSTRAINTS AND SOURCES
 # A level is built against its functional constraints. Until these exist, a throwaway file in build/sdc serves.
 sdc = $(firstword $(wildcard constraints/$(1)_func.sdc) $(BUILD)/sdc/$(1).sdc)
+# Every constraint file of a level, including those that its functional file sources, for the stamps
+sdc_inputs = $(wildcard constraints/$(1)_*.sdc) $(if $(filter xp_top,$(1)),,$(wildcard constraints/xp_partition.sdc))
 RTL_DIRS ?= rtl model
 rtl = $(shell python3 scripts/rtl_files.py $(1) $(RTL_DIRS))
 
@@ -21,7 +23,7 @@ define synth_rule
 .PHONY: $(1)-synth
 $(1)-synth:
 	@mkdir -p $(BUILD)/$(1)
-	@$(STAMP) $(BUILD)/$(1)/synth.stamp --in $$(call rtl,$(1)) $$(call sdc,$(1)) tools/synth.tcl tools/synthesize.sh \
+	@$(STAMP) $(BUILD)/$(1)/synth.stamp --in $$(call rtl,$(1)) $$(call sdc_inputs,$(1)) tools/synth.tcl tools/synthesize.sh \
 	  --out $(BUILD)/$(1)/synth.v -- \
 	  env SYNTH_TOP=$(1) SYNTH_FILES="$$(call rtl,$(1))" SYNTH_SDC=$$(call sdc,$(1)) SYNTH_LIBS="$(LIBS_SS)" \
 	  SYNTH_DONT_USE="$(or $(DONT_USE.$(1)),$(DONT_USE))" SYNTH_MACROS="$(MACRO) $(BOXES.$(1))" THREADS=$(THREADS) SYNTH_OUT=$(BUILD)/$(1)/synth.v \
@@ -41,7 +43,7 @@ define stage_rule
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(1)-$(3)
 	@mkdir -p $(BUILD)/$(1)/logs
-	@$(STAMP) $(BUILD)/$(1)/$(2).stamp --in $(BUILD)/$(1)/$(call stage_input,$(1),$(3)) $$(call sdc,$(1)) \
+	@$(STAMP) $(BUILD)/$(1)/$(2).stamp --in $(BUILD)/$(1)/$(call stage_input,$(1),$(3)) $$(call sdc_inputs,$(1)) \
 	  flow/common.tcl flow/$(1).tcl flow/$(2).tcl $(4) --out $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def -- \
 	  $$(call layout_env,$(1)) $(LAYOUT) -log $(BUILD)/$(1)/logs/$(2).log flow/$(2).tcl
 endef
@@ -66,7 +68,7 @@ LIBS.fast := $(LIBS_FF)
 define view_rule
 .PHONY: $(1)-view-$(2)
 $(1)-view-$(2): $(1)-route
-	@$(STAMP) $(BUILD)/$(1)/view_$(2).stamp --in $(BUILD)/$(1)/final.odb $$(call sdc,$(1)) flow/common.tcl flow/views.tcl \
+	@$(STAMP) $(BUILD)/$(1)/view_$(2).stamp --in $(BUILD)/$(1)/final.odb $$(call sdc_inputs,$(1)) flow/common.tcl flow/views.tcl \
 	  --out $(BUILD)/$(1)/$(1)_$(2).lib -- \
 	  $$(call layout_env,$(1)) CORNER=$(2) LIBS="$(LIBS.$(2))" $(LAYOUT) -log $(BUILD)/$(1)/logs/view_$(2).log flow/views.tcl
 endef
@@ -102,22 +104,26 @@ $(eval $(call synth_rule,xp_top))
 tile_view = $(firstword $(wildcard $(BUILD)/$(1)/$(1)$(2)) $(BUILD)/xp_top/abstracts/$(1)$(2))
 TILE_LEFS := $(foreach part,$(BOXES.xp_top),$(call tile_view,$(part),.lef))
 TILE_VIEWS := $(TILE_LEFS) $(foreach part,$(BOXES.xp_top),$(call tile_view,$(part),_slow.lib))
+TILE_FAST_VIEWS := $(foreach part,$(BOXES.xp_top),$(BUILD)/$(part)/$(part)_fast.lib)
+TILE_GDS := $(foreach part,$(BOXES.xp_top),$(BUILD)/$(part)/final.gds)
 
 define abstract_rule
 .PHONY: xp_top-abstract-$(1)
 xp_top-abstract-$(1): $(1)-place
 	@mkdir -p $(BUILD)/xp_top/abstracts $(BUILD)/xp_top/logs
-	@$(STAMP) $(BUILD)/xp_top/abstracts/$(1).stamp --in $(BUILD)/$(1)/place.odb $$(call sdc,$(1)) flow/abstract.tcl \
+	@$(STAMP) $(BUILD)/xp_top/abstracts/$(1).stamp --in $(BUILD)/$(1)/place.odb $$(call sdc_inputs,$(1)) flow/abstract.tcl \
 	  --out $(BUILD)/xp_top/abstracts/$(1).lef $(BUILD)/xp_top/abstracts/$(1)_slow.lib -- \
 	  env PART=$(1) PART_DB=$(BUILD)/$(1)/place.odb PART_SDC=$$(call sdc,$(1)) RESULTS=$(BUILD)/xp_top/abstracts \
 	  THREADS=$(THREADS) KIT=$(KIT) LIBS_SS="$(LIBS_SS)" $(LAYOUT) -log $(BUILD)/xp_top/logs/abstract_$(1).log flow/abstract.tcl
 endef
 
 $(foreach part,$(BOXES.xp_top),$(eval $(call abstract_rule,$(part))))
-$(eval $(call stage_rule,xp_top,tile_floorplan,synth,flow/tile.tcl flow/tile_pins.tcl $(TILE_VIEWS)))
+$(eval $(call stage_rule,xp_top,tile_floorplan,synth,flow/tile.tcl flow/tile_pins.tcl scripts/scan_swap.tcl $(TILE_VIEWS)))
 $(eval $(call stage_rule,xp_top,tile_pdn,tile_floorplan,flow/tile.tcl $(TILE_VIEWS)))
-$(eval $(call stage_rule,xp_top,tile_place,tile_pdn,flow/tile.tcl $(TILE_VIEWS)))
+$(eval $(call stage_rule,xp_top,tile_place,tile_pdn,flow/tile.tcl flow/tile_scan.tcl $(TILE_SETTINGS) $(TILE_VIEWS)))
 $(eval $(call stage_rule,xp_top,tile_groute,tile_place,flow/tile.tcl $(TILE_VIEWS)))
+$(eval $(call stage_rule,xp_top,tile_cts,tile_place,flow/tile.tcl flow/figures.tcl $(TILE_SETTINGS) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
+$(eval $(call stage_rule,xp_top,tile_route,tile_cts,flow/tile.tcl flow/figures.tcl $(TILE_SETTINGS) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
 xp_top-tile_floorplan: $(foreach part,$(BOXES.xp_top),xp_top-abstract-$(part))
 
 # Pictures of the placed tile and of its global route overflow, and the feed points for the IR check
@@ -129,6 +135,19 @@ xp_top-tile: xp_top-tile_groute
 	python3 scripts/congestion_map.py --def $(BUILD)/xp_top/tile_place.def --lef $(TILE_LEFS) \
 	  --report $(BUILD)/xp_top/reports/tile_groute.congestion.rpt --out $(BUILD)/xp_top/tile_congestion.png
 	python3 scripts/power_sources.py $(BUILD)/xp_top/tile_pdn.def > $(BUILD)/xp_top/reports/power_sources.toml
+
+# Routed tile: its GDS with the partitions' own, and a picture of its wiring
+.PHONY: xp_top-gds xp_top-picture xp_top
+xp_top-gds: xp_top-tile_route
+	@$(STAMP) $(BUILD)/xp_top/gds.stamp --in $(BUILD)/xp_top/final.def flow/tile_gds.py $(TILE_LEFS) $(TILE_GDS) \
+	  --out $(BUILD)/xp_top/final.gds -- \
+	  env TOP=xp_top TECH=$(KIT_TECH) LEFS="$(LEFS) $(TILE_LEFS)" CELL_GDS="$(CELL_GDS)" PART_GDS="$(TILE_GDS)" \
+	  EMPTY_CELLS="$(EMPTY_CELLS)" DEF=$(BUILD)/xp_top/final.def OUT=$(BUILD)/xp_top/final.gds $(STREAM) -r flow/tile_gds.py
+xp_top-picture: xp_top-tile_route
+	@$(STAMP) $(BUILD)/xp_top/route_picture.stamp --in $(BUILD)/xp_top/final.def flow/tile_route_picture.tcl \
+	  --out $(BUILD)/xp_top/final.png -- env LEFS="$(LEFS) $(TILE_LEFS)" DEF=$(BUILD)/xp_top/final.def \
+	  IMAGE=$(BUILD)/xp_top/final.png $(PICTURE) flow/tile_route_picture.tcl
+xp_top: xp_top-gds xp_top-picture
 
 .PHONY: all
 all: $(LEVELS)
@@ -159,3 +178,140 @@ early-xp_top: xp_top-synth
 .PHONY: model
 model:
 	$(MAKE) -C model model
+
+# OWN CHECKS
+# Scan shift through every chain and the die wrapper register, control outputs known after reset, the targets
+# that sign-off does not judge, and flat timing across the levels. They judge what the flow has built, and a missing database fails them.
+CHECKS ?= $(BUILD)/checks
+CELL_MODELS := $(CHECKS)/cells.v
+MACRO_MODEL := tb/$(MACRO).sv
+FLAT := $(CHECKS)/flat
+TOP_NETLIST := $(CHECKS)/xp_top.v
+# The top is judged on its routed database, else on its clock tree, where either is newer than its placement.
+# Otherwise the latest of its placement and global route stands in.
+top_database = $(shell cd $(BUILD)/xp_top 2>/dev/null && for stage in final tile_cts; do \
+  [ $$stage.odb -nt tile_place.odb ] && { echo $(BUILD)/xp_top/$$stage.odb; exit; }; done; \
+  ls -t tile_groute.odb tile_place.odb 2>/dev/null | head -1 | sed 's|^|$(BUILD)/xp_top/|')
+
+write_top_netlist = env DATABASE="$(top_database)" OUT=$(TOP_NETLIST) $(LAYOUT) -log $(CHECKS)/xp_top_netlist.log \
+  flow/netlist.tcl > /dev/null
+
+$(CELL_MODELS): scripts/liberty_cells.py
+	@mkdir -p $(CHECKS)
+	python3 scripts/liberty_cells.py --out $@ $(filter-out $(MACRO_LIB),$(LIBS_SS))
+
+.PHONY: check-scan check-xstate check-targets flat-timing own-checks
+check-scan: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan; status=0; \
+	for level in $(LEVELS); do \
+	  python3 scripts/scan_shift.py $$level --build $(BUILD) --cells $(CELL_MODELS) --models $(MACRO_MODEL) \
+	    --work $(CHECKS)/scan --simulate "$(SIMULATE)" || status=1; \
+	done; \
+	python3 scripts/scan_shift.py xp_vport --wrapper --build $(BUILD) --cells $(CELL_MODELS) \
+	  --models $(MACRO_MODEL) --work $(CHECKS)/scan --simulate "$(SIMULATE)" || status=1; \
+	$(write_top_netlist) || status=1; \
+	for register in "" --wrapper; do \
+	  python3 scripts/scan_shift.py xp_top $$register --netlist $(TOP_NETLIST) --build $(BUILD) \
+	    --cells $(CELL_MODELS) --models $(MACRO_MODEL) --work $(CHECKS)/scan --simulate "$(SIMULATE)" || status=1; \
+	done; \
+	exit $$status
+
+check-xstate: $(CELL_MODELS)
+	@status=0; \
+	python3 scripts/xstate_check.py xp_top --rtl $(call rtl,xp_top) --models $(MACRO_MODEL) \
+	  --work $(CHECKS)/xstate/xp_top --simulate "$(SIMULATE)" || status=1; \
+	for level in $(LEVELS); do \
+	  python3 scripts/xstate_check.py $$level --netlist $(BUILD)/$$level/final.v --cells $(CELL_MODELS) \
+	    --models $(MACRO_MODEL) --work $(CHECKS)/xstate/$$level --simulate "$(SIMULATE)" || status=1; \
+	done; \
+	$(write_top_netlist) || status=1; \
+	python3 scripts/xstate_check.py xp_top --netlist $(TOP_NETLIST) --cells $(CELL_MODELS) \
+	  --models $(MACRO_MODEL) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v) --work $(CHECKS)/xstate/tile \
+	  --simulate "$(SIMULATE)" || status=1; \
+	exit $$status
+
+check-targets:
+	@mkdir -p $(CHECKS)/targets; status=0; \
+	for database in $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb $(wildcard $(BUILD)/$(level)/final.odb)) \
+	    $(top_database); do \
+	  level=$$(basename $$(dirname $$database)); \
+	  env LEVEL=$$level RESULTS=$(BUILD)/$$level THREADS=$(THREADS) DATABASE=$$database $(LAYOUT) \
+	    -log $(CHECKS)/targets/$$level.$$(basename $$database .odb).log flow/check_targets.tcl || status=1; \
+	done; \
+	[ -n "$(top_database)" ] || { echo "targets of xp_top: no placed database"; status=1; }; \
+	exit $$status
+
+# Flat timing extracts each partition from its routed database. An unrouted top is estimated from its latest
+# database, with ideal clocks until its tree is built, which the report marks as degraded and which never passes.
+flat-timing:
+	@mkdir -p $(FLAT); \
+	for level in $(LEVELS); do \
+	  env LEVEL=$$level THREADS=$(THREADS) KIT=$(KIT) DATABASE=$(BUILD)/$$level/final.odb OUT=$(FLAT)/$$level.spef \
+	    ROUTED=1 $(LAYOUT) -log $(FLAT)/$$level.log flow/flat_parasitics.tcl > /dev/null \
+	    || { tail -3 $(FLAT)/$$level.log; exit 1; }; \
+	done; \
+	top="$(top_database)"; \
+	case "$$top" in \
+	  *final.odb) routed=1 tree=1 ;; \
+	  *tile_cts.odb) routed=0 tree=1 ;; \
+	  *) routed=0 tree=0 ;; \
+	esac; \
+	env LEVEL=xp_top THREADS=$(THREADS) KIT=$(KIT) DATABASE="$$top" OUT=$(FLAT)/xp_top.spef ROUTED=$$routed \
+	  LIBS_SS="$(LIBS_SS)" VIEWS="$(filter %.lib,$(TILE_VIEWS))" $(LAYOUT) -log $(FLAT)/xp_top.log \
+	  flow/flat_parasitics.tcl > /dev/null || { tail -3 $(FLAT)/xp_top.log; exit 1; }; \
+	status=0; \
+	for mode in func shift; do \
+	  rm -f $(FLAT)/$$mode.rst; \
+	  env FLAT=$(FLAT) MODE=$$mode ROUTED=$$routed TREE=$$tree TOP_DATABASE="$$top" \
+	    SDC=constraints/xp_top_$$mode.sdc REPORT=$(FLAT)/$$mode.rst THREADS=$(THREADS) LIBS_SS="$(LIBS_SS)" \
+	    LIBS_FF="$(LIBS_FF)" $(LAYOUT) -log $(FLAT)/$$mode.log flow/flat_timing.tcl > /dev/null \
+	    || { status=1; tail -1 $(FLAT)/$$mode.log; }; \
+	  cat $(FLAT)/$$mode.rst 2>/dev/null; \
+	done; \
+	exit $$status
+
+own-checks:
+	@failed=""; \
+	for check in check-scan check-xstate check-targets flat-timing; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: pass"
+
+# SIGN-OFF AND HAND-OFF
+# make signoff rebuilds every level to GDS, runs the sign-off command at each level, partitions first, and then the
+# project's own checks. A failing level does not stop the others; the target fails if any of them failed.
+ALL_LEVELS := $(LEVELS) xp_top
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: signoff handoff
+signoff: $(ALL_LEVELS)
+	@failed=""; \
+	for level in $(ALL_LEVELS); do \
+	  signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi
+
+# The views that chip integration takes: GDS, LEF and Liberty of the partitions, the netlist, the parasitics that
+# flat timing extracted, and the constraints of both modes with the files that they source.
+handoff: $(ALL_LEVELS)
+	@$(MAKE) --no-print-directory flat-timing || true
+	@status=0; \
+	for level in $(ALL_LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  for file in $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(FLAT)/$$level.spef \
+	      $$(ls $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib 2>/dev/null) \
+	      constraints/$${level}_*.sdc; do \
+	    cp $$file $(HANDOFF)/$$level/ || status=1; \
+	  done; \
+	done; \
+	for level in $(LEVELS); do \
+	  cp constraints/xp_partition.sdc $(HANDOFF)/$$level/ || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+	  for view in $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib; do \
+	    [ -f $(HANDOFF)/$$level/$$view ] || { echo "handoff: $$level has no $$view"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status

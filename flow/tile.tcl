@@ -19,6 +19,21 @@ proc read_tile_libraries {} {
   }
 }
 
+# From the clock tree on, setup is judged at SS and hold at FF, with each partition's view of that corner.
+proc read_tile_corners {} {
+  define_corners ss ff
+  foreach lib $::env(LIBS_SS) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(LIBS_FF) {
+    read_liberty -corner ff $lib
+  }
+  foreach part $::partition_masters {
+    read_liberty -corner ss [partition_view $part _slow.lib]
+    read_liberty -corner ff [partition_view $part _fast.lib]
+  }
+}
+
 proc read_tile_stage {stage} {
   read_tile_libraries
   read_db [file join $::results $stage.odb]
@@ -157,4 +172,18 @@ proc report_tile_paths {file_name} {
   report_checks -path_delay max -from $requests -to $grants -fields {fanout cap slew} >> $file_name
   report_checks -path_delay max -from $leaving -to $entering -group_path_count 10 -format end >> $file_name
   report_checks -path_delay max -from $leaving -to $entering -fields {fanout cap slew} >> $file_name
+}
+
+# HOLD REPAIR
+# Hold is repaired in both modes of the constraints, so that the chains' shift paths are covered too. The cluster
+# inputs run unbuffered from their pins over a partition, but may take hold buffers at their registers in the arm.
+proc repair_tile_hold {} {
+  set shift_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
+  set cluster_inputs [get_nets {clu_req_in* clu_rdata_in*}]
+  unset_dont_touch $cluster_inputs
+  repair_timing -hold
+  read_sdc $shift_sdc
+  repair_timing -hold
+  read_sdc $::env(SDC)
+  set_dont_touch $cluster_inputs
 }

@@ -56,18 +56,81 @@ initialize_floorplan -site [$site getName] -die_area [list 0 0 $side $side] -cor
 source $env(KIT)/openRoad/make_tracks.tcl
 
 # PARTITIONS
-# Planar ports flush with their corners, xp_vport centred in the north arm below a channel along the north edge
+# Planar ports flush with their corners, xp_vport centred in the north arm below a channel along the north edge.
+# A partition's pins lie on its own tracks, which have the tile's offsets, so at R0 they meet the tile's tracks
+# where the origin is a common multiple of the pitches (M3, M5 and M7 in x, M6 in y). Mirrored in x, a track
+# offset o turns into the width less o, and no origin then serves both M3 and M5: the east ports are set back
+# from the edge until their M3 pins are on track, and M5 gets a second pattern of tracks through their M5 pins
+# below.
+set pin_pitch_x [dbu 0.576]
+set pin_pitch_y [dbu 0.064]
+set m3_pitch [dbu 0.036]
+set m3_offset [dbu 0.009]
 foreach inst [partition_insts xp_port] {
   lassign [dict get $quadrants [link_prefix $inst]] east_west north_south orientation
-  set x [expr {$east_west eq "west" ? 0 : $side - $port_width}]
+  if {$east_west eq "west"} {
+    set x 0
+  } else {
+    set edge [expr {[dbu $side] - 2 * $m3_offset}]
+    set x [microns [expr {$edge - ($edge % $m3_pitch) - [dbu $port_width] + 2 * $m3_offset}]]
+  }
   set y [expr {$north_south eq "south" ? 0 : $side - $port_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 foreach inst [partition_insts xp_vport] {
-  set x [expr {floor(($side - $vport_width) / 2 / $site_width) * $site_width}]
-  set y [expr {$side - $vport_height - $north_channel}]
+  set x [microns [expr {round([dbu [expr {($side - $vport_width) / 2}]] / double($pin_pitch_x)) * $pin_pitch_x}]]
+  set y [dbu [expr {$side - $vport_height - $north_channel}]]
+  set y [microns [expr {$y - $y % $pin_pitch_y}]]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
 }
+
+# MIRRORED M5 PINS
+# The router reaches no pin off the tracks of its layer, so the east ports' M5 pins get tracks of their own.
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_pitch [$m5 getPitch]
+set m5_grid [$block findTrackGrid $m5]
+lassign [$m5_grid getGridPatternX 0] m5_origin
+set m5_offsets {}
+foreach inst [partition_insts xp_port] {
+  if {[$inst getOrient] ni {MY R180}} continue
+  foreach iterm [$inst getITerms] {
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    if {[$iterm getSigType] ne "SIGNAL" || [[lindex [$mpin getGeometry] 0] getTechLayer] ne $m5} continue
+    set box [$iterm getBBox]
+    lappend m5_offsets [expr {(([$box xMin] + [$box xMax]) / 2) % $m5_pitch}]
+  }
+}
+foreach offset [lsort -integer -unique $m5_offsets] {
+  if {$offset != $m5_origin % $m5_pitch} {
+    make_tracks M5 -x_offset [microns $offset] -x_pitch [microns $m5_pitch] -y_offset 0.012 -y_pitch 0.048
+  }
+}
+
+# PIN TRACKS
+# Every signal pin of a partition must lie on a track of its layer, across its direction.
+set tracks [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || [set grid [$block findTrackGrid $layer]] eq "NULL"} continue
+  set across [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
+  dict set tracks [$layer getName] [dict create {*}[concat {*}[lmap coordinate $across {list $coordinate 1}]]]
+}
+set off_track 0
+foreach inst [macros] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set box [$iterm getBBox]
+    set centre [expr {[$layer getDirection] eq "VERTICAL" ? ([$box xMin] + [$box xMax]) / 2 :
+      ([$box yMin] + [$box yMax]) / 2}]
+    if {![dict exists $tracks [$layer getName] $centre]} {
+      incr off_track
+    }
+  }
+}
+if {$off_track} {
+  error "$off_track partition pins lie off the tracks of their layer"
+}
+
 foreach inst [macros] {
   $inst setPlacementStatus LOCKED
   puts [format "%s: %s at (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] [$inst getOrient] \
@@ -95,5 +158,28 @@ foreach row [$block getRows] {
 
 # PINS
 source [file join [file dirname [info script]] tile_pins.tcl]
+
+# SCAN FLOPS
+# Every flop is swapped, and the synchronizers' flops are then put back, since they stay off the chains.
+source [file join $env(SCRIPTS) scan_swap.tcl]
+set synchronizer_flops 0
+foreach inst [$block getInsts] {
+  if {![string match *_sync.stage* [$inst getName]] ||
+      ![regexp {^SDFH(x\d+_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> suffix]} continue
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set plain [odb::dbInst_create $block [$db findMaster DFFHQN$suffix] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$plain findITerm $pin] connect $net
+    }
+  }
+  incr synchronizer_flops
+}
+puts "scan swap: $synchronizer_flops synchronizer flops kept plain"
 
 write_stage tile_floorplan

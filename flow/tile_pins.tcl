@@ -189,10 +189,14 @@ foreach layer_name $control_layers {
 place_on_edge south [spread $controls [lsort -real -index 0 $slots]]
 
 # BOND TERMINALS
-# One M7 pin right over each bond pin of xp_vport, joined to it by a single via
+# One M7 pin right over each bond pin of xp_vport, joined to it by a single via. A wide M7 shape must be centred
+# on a track, so each terminal moves to the nearest one, at most half a pitch off the bond grid.
 set bond_count 0
+set bond_tracks [[$block findTrackGrid [$tech findLayer $bond_layer]] getGridX]
 foreach pin [bond_pins] {
   lassign $pin iterm net x y
+  set nearest [lindex [lsort -real -index 1 [lmap track $bond_tracks {list $track [expr {abs($track - [dbu $x])}]}]] 0 0]
+  set x [microns $nearest]
   foreach bterm [$net getBTerms] {
     place_pin -pin_name [$bterm getName] -layer $bond_layer -location [list $x $y] \
       -pin_size [list $bond_pin_size $bond_pin_size]

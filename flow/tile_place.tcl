@@ -3,7 +3,11 @@ source [file join [file dirname [info script]] tile.tcl]
 
 read_tile_stage tile_pdn
 set block [ord::get_db_block]
+# The kit's barred cells stay out of every repair, as in the partitions. Scan flops are barred only from synthesis.
+set_dont_use [lsearch -all -inline -not $env(DONT_USE) SDF*]
 set_routing_layers -signal M2-M7 -clock M4-M7
+# Settings of the layout tool that OpenROAD has no command for
+source $env(TILE_SETTINGS)
 set_wire_rc -clock -layer M5
 
 # UNBUFFERED NETS
@@ -13,6 +17,48 @@ set_dont_touch [get_nets {z_* clu_*}]
 
 # PLACEMENT AND REPAIR
 global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] tile_scan.tcl]
+
+# NORTH LINK BUFFERS
+# The north link's pins lie over xp_vport, where no cell can stand, and the repairs put the first buffer of a
+# credit input as far as the centre, so that the pin drove 60 fF. Each control and credit pin of the north link
+# gets a buffer of its own just below xp_vport at the pin's x, which leaves only the M7 wire over the partition
+# unbuffered. The repairs keep these buffers. The flit bits run to u_port_n's pins and get none: 654 such
+# buffers in a few rows below xp_vport more than doubled the router's markers.
+set link_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set vport_bottom [[[lindex [partition_insts xp_vport] 0] getBBox] yMin]
+set buffer_y [expr {$vport_bottom - [dbu [lindex $partition_halo 1]] - [$link_buffer getHeight]}]
+set link_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![regexp {^n_(rx|tx)_(valid|vc|credit)} [$bterm getName]] || $net eq "NULL"} continue
+  set index [llength $link_buffers]
+  set buffer [odb::dbInst_create $block $link_buffer link_buffer_$index]
+  set inner [odb::dbNet_create $block link_net_$index]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] $buffer_y
+  $buffer setPlacementStatus PLACED
+  lappend link_buffers [$buffer getName]
+}
+global_connect
+set_dont_touch [get_cells $link_buffers]
+puts "north link: [llength $link_buffers] pin buffers below xp_vport"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -27,7 +27,7 @@ set local_layers {M5}
 set control_layers {M3}
 set apb_layers {M2}
 set bond_layer M7
-set bond_pin_size 0.5
+set bond_pin_size 0.416                ;# a width of M7's table, under the plan's 0.5 um
 set pin_edge_margin 2.0
 set strap_pin_clearance 0.6             ;# a little over the global router's gcell
 

@@ -51,7 +51,9 @@ date        level     stage   WNS (ps)  TNS (ns)    hold      overflow  DRC    a
                                                                                        buffers); pins off track
 2026-12-21  xp_top    route   -111.3    -0.90       +0.4      0         2265   6829    second M5 track pattern;
                                                                                        bond terminals 0.5 um
-FINAL_ROW
+2026-12-21  xp_top    route   -84.4     -8.82       +4.6      1         8165   6622    14 north link buffers,
+                                                                                       hold first, legal bond
+                                                                                       terminals
 ==========  ========  ======  ========  ==========  ========  ========  =====  ======  ==========================
 
 Sign-off
@@ -66,10 +68,12 @@ xp_vport  new netlist                     whole     coverage, mutants, gatesim, 
 xp_port   new netlist, margin -0.1 ps     whole     coverage, mutants, slack (hold by 0.19 ps)
 xp_port   3 ps more hold uncertainty      whole     coverage, mutants, slack
 xp_vport  3 ps more hold uncertainty      partial   routing, slack
+xp_top    routed tile                     partial   slack, electrical (clocks unfinished)
 ========  ==============================  ========  =================================================
 
 The gatesim failure came from a bench that did not build while it was being edited. The last ``xp_vport`` run
-took slack, electrical, routing, LVS and clocks alone. Every miss that stands is in the sign-off pending list.
+took slack, electrical, routing, LVS and clocks alone. The ``xp_top`` run took slack, electrical and clocks, and
+was stopped after 40 minutes with clocks unfinished. Every miss that stands is in the sign-off pending list.
 
 Records
 -------
