@@ -315,3 +315,9 @@ handoff: $(ALL_LEVELS)
 	  done; \
 	done; \
 	exit $$status
+
+# README PICTURE
+# The routed tile's picture, copied from the picture stage so that the README can show it.
+.PHONY: figures
+figures: xp_top-picture
+	cp $(BUILD)/xp_top/final.png doc/figures/xp_top.png
