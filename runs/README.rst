@@ -54,6 +54,11 @@ date        level     stage   WNS (ps)  TNS (ns)    hold      overflow  DRC    a
 2026-12-21  xp_top    route   -84.4     -8.82       +4.6      1         8165   6622    14 north link buffers,
                                                                                        hold first, legal bond
                                                                                        terminals
+2026-12-21  xp_port   route   -51.5     -13.2       +8.3      0         0      2729    45 ps floor on crossbar and
+                                                                                       grant inputs, func only
+2026-12-21  xp_vport  route   -62.8     -14.7       +7.7      0         0      3508    the same
+2026-12-21  xp_port   route   -21.0     -1.79       +5.1      0         0      2729    45 ps floor in both modes
+2026-12-21  xp_vport  route   -13.2     -0.10       +5.3      0         0      3508    the same
 ==========  ========  ======  ========  ==========  ========  ========  =====  ======  ==========================
 
 Sign-off
@@ -82,3 +87,4 @@ Records
 * ``2026-12-21-port-window.rst``: hold and setup on the input ports.
 * ``2026-12-21-route-markers.rst``: the router markers of the first routes.
 * ``2026-12-21-tile-route.rst``: the tile's clock tree, repair on global routes and detailed route.
+* ``2026-12-21-input-floor.rst``: the minimum arrival on the partitions' top-driven inputs.
