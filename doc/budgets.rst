@@ -358,3 +358,36 @@ Risks
   register per slice of the flit would keep it inside its share.
 * The scan inputs of the partitions are 35 ps short in functional mode with
   ``scan_en`` open, which costs the flow repair effort only.
+
+Boundary slack from the first flat run
+--------------------------------------
+
+The first flat run (``make flat-timing``, 2026-12-21) timed an early routed
+tile with the partitions' routed layouts from before the 45 ps floor below.
+Extraction of that tile met layout faults, so its figures are estimates and
+the run is no pass. Each instance's worst slack on paths that cross its
+boundary, in functional mode:
+
+=========  =======  ================  ===============
+instance   ports    setup at SS (ps)  hold at FF (ps)
+=========  =======  ================  ===============
+u_port_n   inputs   0.3               55.1
+u_port_n   outputs  -85.3             37.6
+u_port_e   inputs   26.4              5.6
+u_port_e   outputs  26.8              41.1
+u_port_s   inputs   23.3              49.6
+u_port_s   outputs  -4.3              70.9
+u_port_w   inputs   -5.3              13.4
+u_port_w   outputs  40.9              39.2
+u_vport    inputs   -11.5             -2.8
+u_vport    outputs  67.5              53.4
+=========  =======  ================  ===============
+
+The worst output is ``u_port_n``'s ``tx_flit`` on the north link, whose
+top share is the longest. Hold on ``xb_in_flit`` at FF had 110 ps to spare
+on ``u_port_e``, so the crossbar data arrive far later than 0 ps. After
+this run the partitions' crossbar and grant inputs were given a minimum
+arrival of 45 ps in both modes (a top register's clock to output, a gate
+and the wire from the centre), which took the partitions' setup misses
+from -80 and -68 ps to -16 and -7 ps. The maximum budgets are unchanged.
+The rebudget from a clean flat run of the final tile is still to come.
