@@ -9,3 +9,6 @@ SIMULATE = poppy sim --threads $(THREADS)
 
 # Settings of the layout tool for the tile's placement, tree and routing stages, which OpenROAD has no command for
 export TILE_SETTINGS := tools/tile_settings.tcl
+
+# Repair of a routed partition on extracted parasitics, sourced by flow/eco.tcl
+export ROUTED_REPAIR := tools/routed_repair.tcl
