@@ -67,7 +67,7 @@ LIBS.fast := $(LIBS_FF)
 
 define view_rule
 .PHONY: $(1)-view-$(2)
-$(1)-view-$(2): $(1)-route
+$(1)-view-$(2): $(1)-eco
 	@$(STAMP) $(BUILD)/$(1)/view_$(2).stamp --in $(BUILD)/$(1)/final.odb $$(call sdc_inputs,$(1)) flow/common.tcl flow/views.tcl \
 	  --out $(BUILD)/$(1)/$(1)_$(2).lib -- \
 	  $$(call layout_env,$(1)) CORNER=$(2) LIBS="$(LIBS.$(2))" $(LAYOUT) -log $(BUILD)/$(1)/logs/view_$(2).log flow/views.tcl
@@ -75,7 +75,7 @@ endef
 
 define finish_rule
 .PHONY: $(1)-gds $(1)-finish
-$(1)-gds: $(1)-route
+$(1)-gds: $(1)-eco
 	@$(STAMP) $(BUILD)/$(1)/gds.stamp --in $(BUILD)/$(1)/final.def flow/gds.py --out $(BUILD)/$(1)/final.gds -- \
 	  env TOP=$(1) TECH=$(KIT_TECH) LEFS="$(LEFS)" CELL_GDS="$(CELL_GDS)" EMPTY_CELLS="$(EMPTY_CELLS)" \
 	  DEF=$(BUILD)/$(1)/final.def OUT=$(BUILD)/$(1)/final.gds $(STREAM) -r flow/gds.py
@@ -90,6 +90,7 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage_rule,$(level),place,pdn,flow/figures.tcl scripts/scan_stitch.tcl))\
   $(eval $(call stage_rule,$(level),cts,place,flow/figures.tcl))\
   $(eval $(call stage_rule,$(level),route,cts,flow/figures.tcl))\
+  $(eval $(call stage_rule,$(level),eco,route,flow/figures.tcl $(ROUTED_REPAIR)))\
   $(eval $(call view_rule,$(level),slow))\
   $(eval $(call view_rule,$(level),typical))\
   $(eval $(call view_rule,$(level),fast))\
