@@ -64,11 +64,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # CROSSBAR
+# The second budget moves 20 ps of the crossbar path from the sending partition to the receiving one: after the
+# routed runs on the 45 ps floor the sending side kept 30 to 39 ps of its 443.8 ps and the receiving side missed
+# by up to 16 ps (the budget record, section "Second budgets"). The top's share stays 321.2 ps.
 set crossbar_inputs {xb_in_valid xb_in_vc}
 set_input_delay {*}$outside -max [port_budget 450] [get_ports $crossbar_inputs]
-set_input_delay {*}$outside -max [port_budget 765] [get_ports xb_in_flit]
+set_input_delay {*}$outside -max [port_budget 745] [get_ports xb_in_flit]
 set_input_delay {*}$outside -min $top_floor [get_ports [concat $crossbar_inputs xb_in_flit]]
-set_output_delay {*}$outside -max [port_budget 420] [get_ports xb_out_flit]
+set_output_delay {*}$outside -max [port_budget 440] [get_ports xb_out_flit]
 set_output_delay {*}$outside -min 0 [get_ports xb_out_flit]
 
 # ALLOCATOR

@@ -57,12 +57,12 @@ input_ns = [0.045, 0.45]
 [[timing.port]]
 name = ["xb_in_flit*"]
 modes = ["func"]
-input_ns = [0.045, 0.765]
+input_ns = [0.045, 0.745]
 
 [[timing.port]]
 name = ["xb_out_flit*"]
 modes = ["func"]
-output_ns = [0.0, 0.42]
+output_ns = [0.0, 0.44]
 
 [[timing.port]]
 name = ["sa_req_*"]
