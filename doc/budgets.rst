@@ -391,3 +391,41 @@ arrival of 45 ps in both modes (a top register's clock to output, a gate
 and the wire from the centre), which took the partitions' setup misses
 from -80 and -68 ps to -16 and -7 ps. The maximum budgets are unchanged.
 The rebudget from a clean flat run of the final tile is still to come.
+
+Second budgets
+--------------
+
+The routed partitions on the 45 ps floor gave these boundary slacks at SS
+(the router's extraction of each partition alone, against the first
+budgets):
+
+==================  ===========  ===========  ==========================
+port group          ``xp_port``  ``xp_vport``  note
+==================  ===========  ===========  ==========================
+``xb_out_flit``     +39.0 ps     +30.1 ps     sending side of the
+                                              crossbar
+``xb_in_flit``      -11.9 ps     +3.0 ps      receiving side; sign-off
+                                              read -16.1 ps in
+                                              ``xp_port``
+``sa_req_*``        -12.0 ps     -4.3 ps      allocator loop, out
+``sa_grant``        -3.1 ps      -2.1 ps      allocator loop, in
+``tx_flit``         -10.1 ps     n/a          link output
+==================  ===========  ===========  ==========================
+
+The receiving side of the crossbar keeps only a pin buffer and the output
+register's enable gate, and its register is clocked up to 27 ps before
+the register that the budgets count from. The sending side had 30 ps to
+spare. The second budgets move 20 ps from the sender to the receiver:
+
+====================  ==================  ======  =====  =====  =====
+interface             ports               budget  share  keeps  top
+                                          (ps)    (%)
+====================  ==================  ======  =====  =====  =====
+crossbar output       ``xb_out_flit``     440     49.5   423.8  321.2
+crossbar input        ``xb_in_flit``      745     83.8   118.8
+====================  ==================  ======  =====  =====  =====
+
+The top's share of the crossbar path is unchanged. All other budgets stay
+as in the first record. The allocator loop is short on both sides of
+every partition and is not moved: its top share was already 33 ps under
+the first estimate (see Risks).
