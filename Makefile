@@ -55,6 +55,11 @@ $(1)-picture: $(1)-place
 	@$(STAMP) $(BUILD)/$(1)/picture.stamp --in $(BUILD)/$(1)/place.def flow/picture.tcl --out $(BUILD)/$(1)/place.png -- \
 	  env LEFS="$(LEFS)" DEF=$(BUILD)/$(1)/place.def IMAGE=$(BUILD)/$(1)/place.png $(PICTURE) flow/picture.tcl
 $(1): $(1)-picture
+# The routed partition, drawn as the routed tile is
+.PHONY: $(1)-route-picture
+$(1)-route-picture: $(1)-eco
+	@$(STAMP) $(BUILD)/$(1)/route_picture.stamp --in $(BUILD)/$(1)/final.def flow/tile_route_picture.tcl --out $(BUILD)/$(1)/final.png -- \
+	  env LEFS="$(LEFS)" DEF=$(BUILD)/$(1)/final.def IMAGE=$(BUILD)/$(1)/final.png $(PICTURE) flow/tile_route_picture.tcl
 endef
 
 # GDS AND VIEWS
@@ -289,7 +294,7 @@ HANDOFF := $(BUILD)/handoff
 signoff: $(ALL_LEVELS)
 	@failed=""; \
 	for level in $(ALL_LEVELS); do \
-	  signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi
@@ -318,7 +323,7 @@ handoff: $(ALL_LEVELS)
 	exit $$status
 
 # README PICTURE
-# The routed tile's picture, copied from the picture stage so that the README can show it.
+# The routed pictures of every level, copied from their picture stages so that the README can show them.
 .PHONY: figures
-figures: xp_top-picture
-	cp $(BUILD)/xp_top/final.png doc/figures/xp_top.png
+figures: xp_top-picture $(foreach level,$(LEVELS),$(level)-route-picture)
+	for level in $(ALL_LEVELS); do cp $(BUILD)/$$level/final.png doc/figures/$$level.png; done
