@@ -38,7 +38,15 @@ proc read_tile_stage {stage} {
   read_tile_libraries
   read_db [file join $::results $stage.odb]
   read_sdc $::env(SDC)
+  tile_limits
   source $::env(KIT)/setRC.tcl
+}
+
+# A net driven by a partition's pin, or one into a port, meets no Liberty limit, since the views and ports carry
+# none: the routed tile had unbuffered north link outputs at 920 ps of slew. The repairs are given a limit on every
+# pin, under the kit's 320 ps.
+proc tile_limits {} {
+  set_max_transition 250 [current_design]
 }
 
 # PARTITION INSTANCES

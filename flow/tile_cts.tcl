@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] tile.tcl]
 read_tile_corners
 read_db [file join $results tile_place.odb]
 read_sdc $env(SDC)
+tile_limits
 source $env(KIT)/setRC.tcl
 # The kit's barred cells stay out of every repair. Scan flops are barred only from synthesis, so they may be sized.
 set_dont_use [lsearch -all -inline -not $env(DONT_USE) SDF*]
@@ -34,6 +35,7 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew $ma
 
 set ::clock_tree_built 1
 read_sdc $env(SDC)
+tile_limits
 estimate_parasitics -placement
 
 # CLOCK ARRIVALS
