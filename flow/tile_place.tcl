@@ -10,9 +10,50 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source $env(TILE_SETTINGS)
 set_wire_rc -clock -layer M5
 
+# A buffer between a port and everything else on its net. The port keeps its net, whose name is the port's, and
+# all the cells move to the new inner net: a netlist joins a net to the port of the same name, so a port moved to
+# another net would short the buffer's output to its input.
+proc insert_port_buffer {bterm buffer inner} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+}
+
+# PORT BUFFERS
+# Every port gets a buffer of its own, which the repairs keep, so that the logic and the partitions inside see one
+# known driver or load at each port; the east, south and west links too, whose pins lie at the tile's edge in the
+# arms. A bond net reaches xp_vport's own port buffers through one via, the clocks' trees start at their ports, and
+# the north link's pins lie over xp_vport: its control and credit pins get their buffers below xp_vport after
+# placement, and its flit bits none (a buffer on each of them crowded the rows there and the router did not
+# converge). The buffers are placed with the rest.
+set port_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[regexp {^(z_|n_|clk$|pclk$)} $name]} continue
+  set index [llength $port_buffers]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
+  insert_port_buffer $bterm $buffer [odb::dbNet_create $block port_net_$index]
+  lappend port_buffers [$buffer getName]
+}
+global_connect
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers]"
+
 # UNBUFFERED NETS
 # A bond net is one via from its terminal down to xp_vport. A cluster bus pin lies over a partition, where only
-# M7 runs, so its register must drive it straight along M7 from the arm, with no buffer in between.
+# M7 runs, so its port buffer in the arm drives it straight along M7, with no buffer in between.
 set_dont_touch [get_nets {z_* clu_*}]
 
 # PLACEMENT AND REPAIR
@@ -36,20 +77,7 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^n_(rx|tx)_(valid|vc|credit)} [$bterm getName]] || $net eq "NULL"} continue
   set index [llength $link_buffers]
   set buffer [odb::dbInst_create $block $link_buffer link_buffer_$index]
-  set inner [odb::dbNet_create $block link_net_$index]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  }
+  insert_port_buffer $bterm $buffer [odb::dbNet_create $block link_net_$index]
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$pin_box xMin] $buffer_y
   $buffer setPlacementStatus PLACED
