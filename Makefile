@@ -130,6 +130,7 @@ $(eval $(call stage_rule,xp_top,tile_place,tile_pdn,flow/tile.tcl flow/tile_scan
 $(eval $(call stage_rule,xp_top,tile_groute,tile_place,flow/tile.tcl $(TILE_VIEWS)))
 $(eval $(call stage_rule,xp_top,tile_cts,tile_place,flow/tile.tcl flow/figures.tcl $(TILE_SETTINGS) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
 $(eval $(call stage_rule,xp_top,tile_route,tile_cts,flow/tile.tcl flow/figures.tcl $(TILE_SETTINGS) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
+$(eval $(call stage_rule,xp_top,tile_eco,tile_route,flow/tile.tcl flow/figures.tcl $(TILE_SETTINGS) $(ROUTED_REPAIR) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
 xp_top-tile_floorplan: $(foreach part,$(BOXES.xp_top),xp_top-abstract-$(part))
 
 # Pictures of the placed tile and of its global route overflow, and the feed points for the IR check
@@ -144,12 +145,12 @@ xp_top-tile: xp_top-tile_groute
 
 # Routed tile: its GDS with the partitions' own, and a picture of its wiring
 .PHONY: xp_top-gds xp_top-picture xp_top
-xp_top-gds: xp_top-tile_route
+xp_top-gds: xp_top-tile_eco
 	@$(STAMP) $(BUILD)/xp_top/gds.stamp --in $(BUILD)/xp_top/final.def flow/tile_gds.py $(TILE_LEFS) $(TILE_GDS) \
 	  --out $(BUILD)/xp_top/final.gds -- \
 	  env TOP=xp_top TECH=$(KIT_TECH) LEFS="$(LEFS) $(TILE_LEFS)" CELL_GDS="$(CELL_GDS)" PART_GDS="$(TILE_GDS)" \
 	  EMPTY_CELLS="$(EMPTY_CELLS)" DEF=$(BUILD)/xp_top/final.def OUT=$(BUILD)/xp_top/final.gds $(STREAM) -r flow/tile_gds.py
-xp_top-picture: xp_top-tile_route
+xp_top-picture: xp_top-tile_eco
 	@$(STAMP) $(BUILD)/xp_top/route_picture.stamp --in $(BUILD)/xp_top/final.def flow/tile_route_picture.tcl \
 	  --out $(BUILD)/xp_top/final.png -- env LEFS="$(LEFS) $(TILE_LEFS)" DEF=$(BUILD)/xp_top/final.def \
 	  IMAGE=$(BUILD)/xp_top/final.png $(PICTURE) flow/tile_route_picture.tcl

@@ -1,0 +1,99 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] tile.tcl]
+
+# ECO ON THE ROUTED TILE
+# The routed tile's last setup misses are link flits between the tile's edge and a partition's pins, where the
+# repairs on global routes left small buffers. They are repaired on the routed database with extracted
+# parasitics; the rest of the layout and its wires stay as they are.
+set ::clock_tree_built 1
+read_tile_corners
+read_db [file join $results tile_route.odb]
+read_sdc $env(SDC)
+tile_limits
+source $env(KIT)/setRC.tcl
+set_dont_use [lsearch -all -inline -not $env(DONT_USE) SDF*]
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+source $env(TILE_SETTINGS)
+file mkdir [file join $results reports]
+
+proc eco_slacks {label} {
+  set line [format "%s: setup at ss %.1f ps (tns %.1f ps), hold at ff %.1f ps" $label \
+    [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
+  puts $line
+  return $line
+}
+
+extract_parasitics -for_timing -ext_model_file $env(KIT)/rcx_patterns.rules
+set eco_lines [list [eco_slacks "routed tile"]]
+report_checks -corner ss -path_delay max -group_path_count 20 -format end > [file join $results reports tile_eco.before.txt]
+
+# The port buffers, the north link's buffers and the bond and cluster nets stay as the placement left them; the
+# port and link buffers may change size.
+set kept_buffers [get_cells -quiet {port_buffer_* link_buffer_*}]
+unset_dont_touch $kept_buffers
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+set eco_route_layers {M2 M7}
+set eco_setup_margin 5
+set eco_hold_margin 0
+source $env(ROUTED_REPAIR)
+read_sdc $env(SDC)
+tile_limits
+lappend eco_lines [eco_slacks "after repair, functional constraints"]
+read_sdc [string map {_func.sdc _shift.sdc} $env(SDC)]
+lappend eco_lines [format "scan shift: hold at ff %.1f ps" [worst_slack -min -corner ff]]
+read_sdc $env(SDC)
+tile_limits
+
+set lost {}
+foreach name [dict keys $cells_before] {
+  if {([string match port_buffer_* $name] || [string match link_buffer_* $name]) && [$block findInst $name] eq "NULL"} {
+    lappend lost $name
+  }
+}
+if {[llength $lost]} {
+  error "the repair removed [llength $lost] kept buffers: [lrange $lost 0 9]"
+}
+set_dont_touch $kept_buffers
+set resized 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+lappend eco_lines "cells resized: $resized, cells added: $added"
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# FINAL DATABASE
+# This stage's layout replaces the route stage's final files, which the GDS, the picture and sign-off read.
+write_stage tile_eco
+write_db [file join $results final.odb]
+write_def [file join $results final.def]
+write_verilog -remove_cells [list TAPCELL* FILLER*] [file join $results final.v]
+
+# FIGURES
+extract_parasitics -for_timing -ext_model_file $env(KIT)/rcx_patterns.rules
+set stage tile_eco
+source [file join [file dirname [info script]] figures.tcl]
+report_tile_paths [file join $results reports tile_eco.loops.txt]
+set report [open [file join $results reports tile_eco.txt] a]
+foreach line $eco_lines {
+  puts $line
+  puts $report $line
+}
+close $report
