@@ -29,19 +29,26 @@ proc insert_port_buffer {bterm buffer inner} {
 }
 
 # PORT BUFFERS
-# Every port gets a buffer of its own, which the repairs keep, so that the logic and the partitions inside see one
-# known driver or load at each port; the east, south and west links too, whose pins lie at the tile's edge in the
-# arms. A bond net reaches xp_vport's own port buffers through one via, the clocks' trees start at their ports, and
-# the north link's pins lie over xp_vport: its control and credit pins get their buffers below xp_vport after
-# placement, and its flit bits none (a buffer on each of them crowded the rows there and the router did not
-# converge). The buffers are placed with the rest.
+# Every port that reaches the top's own logic gets a buffer of its own, which the repairs keep, so that the
+# logic inside sees one known driver or load at each port. A bond net reaches xp_vport's own port buffers through
+# one via, and a link port that goes only to a partition reaches that partition's port buffers, so neither gets
+# one here; nor do the clocks, whose trees start at their ports, and the north link's control and credit pins,
+# which get theirs below xp_vport after placement. The buffers are placed with the rest. Buffers on the east,
+# south and west link ports as well (a trial run) left the router 194 markers and setup 151 ps short.
 set port_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set name [$bterm getName]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
-  if {[regexp {^(z_|n_|clk$|pclk$)} $name]} continue
+  if {[regexp {^(z_|clk$|pclk$)} $name] || [regexp {^n_(rx|tx)_(valid|vc|credit)} $name]} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set logic 1
+    }
+  }
+  if {!$logic} continue
   set index [llength $port_buffers]
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
   insert_port_buffer $bterm $buffer [odb::dbNet_create $block port_net_$index]
