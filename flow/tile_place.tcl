@@ -33,8 +33,7 @@ proc insert_port_buffer {bterm buffer inner} {
 # logic inside sees one known driver or load at each port. A bond net reaches xp_vport's own port buffers through
 # one via, and a link port that goes only to a partition reaches that partition's port buffers, so neither gets
 # one here; nor do the clocks, whose trees start at their ports, and the north link's control and credit pins,
-# which get theirs below xp_vport after placement. The buffers are placed with the rest. Buffers on the east,
-# south and west link ports as well (a trial run) left the router 194 markers and setup 151 ps short.
+# which get theirs below xp_vport after placement. The buffers are placed with the rest.
 set port_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set port_buffers {}
 foreach bterm [$block getBTerms] {
