@@ -10,21 +10,29 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source $env(TILE_SETTINGS)
 set_wire_rc -clock -layer M5
 
-# A buffer between a port and everything else on its net. The port keeps its net, whose name is the port's, and
-# all the cells move to the new inner net: a netlist joins a net to the port of the same name, so a port moved to
-# another net would short the buffer's output to its input.
+# A buffer between a port and everything else on its net. For an input the cells move to the new inner net; for
+# an output the port does, and the two nets then trade names, so that the port's net keeps the port's name: a
+# netlist joins a net to the port of its name, and a port left on a net of another name shorted its buffer's
+# output to its input (752 loops at sign-off). Trading names, not cells, keeps the nets' order in the database as
+# it was in the routed run of this flow.
 proc insert_port_buffer {bterm buffer inner} {
   set net [$bterm getNet]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner
-  }
   if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set port_name [$net getName]
+    set inner_name [$inner getName]
+    $net rename ${inner_name}_in
+    $inner rename $port_name
   }
 }
 
@@ -36,6 +44,7 @@ proc insert_port_buffer {bterm buffer inner} {
 # which get theirs below xp_vport after placement. The buffers are placed with the rest.
 set port_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set port_buffers {}
+set port_buffer_nets [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set name [$bterm getName]
@@ -52,15 +61,21 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
   insert_port_buffer $bterm $buffer [odb::dbNet_create $block port_net_$index]
   lappend port_buffers [$buffer getName]
+  dict set port_buffer_nets $name [[[$buffer findITerm A] getNet] getName]
 }
 global_connect
 set_dont_touch [get_cells $port_buffers]
 puts "port buffers: [llength $port_buffers]"
 
 # UNBUFFERED NETS
-# A bond net is one via from its terminal down to xp_vport. A cluster bus pin lies over a partition, where only
-# M7 runs, so its port buffer in the arm drives it straight along M7, with no buffer in between.
-set_dont_touch [get_nets {z_* clu_*}]
+# A bond net is one via from its terminal down to xp_vport. The cluster buses keep the nets between their pins
+# and registers as placed: an input's from its pin to its port buffer, and an output's from its register to its
+# port buffer, whose own wire then runs straight along M7 over the partition to the pin.
+set_dont_touch [get_nets {z_* clu_rdata_in* clu_req_in*}]
+set_dont_touch [get_nets -quiet [lmap name [dict keys $port_buffer_nets] {
+  if {![string match clu_*_out* $name]} continue
+  dict get $port_buffer_nets $name
+}]]
 
 # PLACEMENT AND REPAIR
 global_placement -timing_driven -density $place_density

@@ -38,6 +38,10 @@ proc free_output {block port} {
   if {[$net getBTerms] ne {}} {
     return
   }
+  # The net that the port leaves gives up the port's name, which the chain's net takes in a netlist.
+  if {[$net getName] eq [$port getName]} {
+    $net rename "[$port getName]_unused"
+  }
   set ties [lmap iterm [$net getITerms] {
     if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} continue
     $iterm getInst
