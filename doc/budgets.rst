@@ -429,3 +429,62 @@ The top's share of the crossbar path is unchanged. All other budgets stay
 as in the first record. The allocator loop is short on both sides of
 every partition and is not moved: its top share was already 33 ps under
 the first estimate (see Risks).
+
+Boundary slack on the second budgets
+------------------------------------
+
+The second flat run (``make flat-timing``, 2026-12-21) timed the routed
+tile after its ECO stage with the partitions' final layouts of the second
+budgets above, in both modes at SS and FF. Extraction of the top met one
+short between two nets, whose wires are then timed on approximate
+parasitics, so these figures are estimates and the run is no pass.
+
+======  ========  ========  ========  ========
+mode    setup at  setup at  hold at   hold at
+        SS (ps)   FF (ps)   SS (ps)   FF (ps)
+======  ========  ========  ========  ========
+func    -53.2     +105.9    +10.2     -2.5
+shift   +4131.3   +4565.1   +10.2     -2.5
+======  ========  ========  ========  ========
+
+Each instance's worst slack on the paths through its ports, in functional
+mode:
+
+=========  =======  ================  ===============
+instance   ports    setup at SS (ps)  hold at FF (ps)
+=========  =======  ================  ===============
+u_port_n   inputs   -21.2             56.4
+u_port_n   outputs  -46.9             61.0
+u_port_e   inputs   -49.8             -0.1
+u_port_e   outputs  14.8              39.2
+u_port_s   inputs   -53.2             68.1
+u_port_s   outputs  -31.0             42.9
+u_port_w   inputs   -19.1             7.1
+u_port_w   outputs  4.3               55.3
+u_vport    inputs   4.2               -1.2
+u_vport    outputs  26.7              37.4
+=========  =======  ================  ===============
+
+The port groups that miss:
+
+* ``rst_n`` into every ``xp_port`` (-19.1 to -53.2 ps). The core reset's
+  synchronised release runs from one register at the centre to about
+  14,000 synchronous reset pins across the tile. The partition keeps
+  413.8 ps of it, so the top's fan-out tree is the short side.
+* ``tx_flit`` of ``u_port_n`` (-46.9 ps) and ``u_port_s`` (-31.0 ps), and
+  ``rx_flit`` of the same two (-20.5 and -10.1 ps). These are the north
+  and south links, which pass the centre first. The tile's own timing
+  with the partitions' views reads them as the worst paths too.
+* ``xb_out_flit`` of ``u_port_n`` (-1.5 ps) and ``xb_in_flit`` of
+  ``u_port_s`` (-2.4 ps), the crossbar between the two farthest
+  placements.
+* Hold at FF on ``u_port_e``'s ``rx_flit`` (-0.1 ps) and ``u_vport``'s
+  ``z_rx_flit`` (-1.2 ps), inputs straight from the tile's ports, which
+  the partitions time against their own input budgets alone.
+
+The allocator loop met in flat timing at every instance, by at least
+12.8 ps at ``sa_grant`` and 4.3 ps at ``sa_req_vc``, while each partition
+alone misses at ``sa_grant`` by 1.8 to 3.6 ps, so those misses are a matter
+of the split between the partitions and the top. We have not set new
+budgets from this run, since its extraction is approximate on two nets and
+the north and south links and the reset tree still miss.

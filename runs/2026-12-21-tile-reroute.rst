@@ -35,3 +35,31 @@ through two BUFx2 that the repair on global routes had put there) and +5.0 ps of
 
 Run C's change went into the flow. The next run draws the bond terminals' metal before detailed routing, as the
 partitions do with their bond pins, and adds an ECO stage on the routed tile for the last setup misses.
+
+Port buffers and their nets
+---------------------------
+
+The flow of run C, with the bond terminals' metal drawn before detailed routing as well, made the routed tile's
+markers climb to 14,558 in its fourth iteration (9,331 M6 shorts where the router could not get past the
+terminals' fixed metal), so the metal is again drawn after routing. The same flow without that change (``make
+BUILD=build/next``, the first tile on the committed scripts) repeated run C to the marker: 657 at the end, 3 of them
+real (one M2 short between net2487 and net34424 at 177.24, 88.44 um), and -59.1 ps; the ECO stage took it to
+-44.4 ps. Its whole sign-off run (below) found 752 combinational loops and fighting drivers on the output ports:
+the port buffer had moved each output port to a new net, while a netlist joins a net to the port of its name.
+
+Two rebuilds tried to mend that, each from synthesis:
+
+======  ==============================================  ==================  ==============  ======================
+run     port buffers                                    after repair (GR)   router at end   extracted setup at SS
+======  ==============================================  ==================  ==============  ======================
+6a      cells moved to the new net; every port but      -483.2 ps           194 markers,    -151.0 ps
+        bond, clock and north link buffered (4,138)                         1,631 in all
+6b      cells moved to the new net; ports that reach    -362.2 ps           156 markers,    -67.8 ps, hold -2.1 ps
+        the top's logic (1,522), as in run C                                3,393 in all
+======  ==============================================  ==================  ==============  ======================
+
+Both diverged from run C, since moving the cells in place of the port gives the nets another order in the
+database, and both ended with shorts that extraction reports on hundreds of nets. The flow now keeps run C's
+connections and order and has the two nets trade names instead, so that each output port's net carries the
+port's name; the cluster outputs' fixed nets, and the scan outputs whose ports the chains take over, are named to
+match.

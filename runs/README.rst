@@ -3,7 +3,9 @@ Layout runs
 
 Each row is one run of a level's flow past placement. The partitions' runs were on working trees between commits
 e91a3b5 and 821dae7, the last two of them on 821dae7 with the changes that the records below describe. The tile
-(``xp_top``) ran later, on working trees up to b140a1e, and is timed with its partitions' views. WNS, TNS and hold
+(``xp_top``) ran later, on working trees up to b140a1e, and is timed with its partitions' views. The rows from
+"second crossbar budget" on ran in ``build/next`` on working trees between 78ad664 and 21f7ca9; the tile's
+lettered runs are those of ``2026-12-21-tile-reroute.rst``. WNS, TNS and hold
 are the layout tool's own figures at SS and FF, from estimates after the tree and from extraction after routing.
 Area is that of the standard cells and taps, without fill and macros. Overflow counts congested gcells at global
 route, and DRC counts the router's markers.
@@ -59,6 +61,29 @@ date        level     stage   WNS (ps)  TNS (ns)    hold      overflow  DRC    a
 2026-12-21  xp_vport  route   -62.8     -14.7       +7.7      0         0      3508    the same
 2026-12-21  xp_port   route   -21.0     -1.79       +5.1      0         0      2729    45 ps floor in both modes
 2026-12-21  xp_vport  route   -13.2     -0.10       +5.3      0         0      3508    the same
+2026-12-21  xp_port   route   -17.4     -0.90       +3.4      0         0      2678    second crossbar budget
+2026-12-21  xp_port   eco     -12.1     -0.64       +4.0      n/a       0      2690    ECO stage on the routed
+                                                                                       database
+2026-12-21  xp_vport  route   -12.7     -0.11       +3.1      0         0      3488    second crossbar budget
+2026-12-21  xp_vport  eco     -5.2      -0.03       +8.6      n/a       0      3503    ECO stage on the routed
+                                                                                       database
+2026-12-21  xp_top    route   n/a       n/a         n/a       0         58785  n/a     port buffers, no slew
+                                                                                       limit; stopped
+2026-12-21  xp_top    route   n/a       n/a         n/a       0         8570   n/a     A: slew limit; stopped
+2026-12-21  xp_top    route   n/a       n/a         n/a       0         8694   n/a     B: A and 654 north link
+                                                                                       buffers; stopped
+2026-12-21  xp_top    route   -59.1     -3.15       +5.0      0         657    7084    C: A and a whole route
+                                                                                       after repair
+2026-12-21  xp_top    route   n/a       n/a         n/a       0         14558  n/a     C and bond metal before
+                                                                                       routing; stopped
+2026-12-21  xp_top    eco     -44.4     -3.17       +5.6      n/a       n/a    7091    C, ECO stage
+2026-12-21  xp_top    route   -151.0    -14.66      +1.2      1         1631   n/a     6a: every link port but
+                                                                                       the north buffered
+2026-12-21  xp_top    route   -67.8     -1.14       -2.1      0         3393   n/a     6b: cells moved to the
+                                                                                       new port nets
+2026-12-21  xp_top    route   -59.1     -3.15       +5.0      0         657    7084    final: C with the output
+                                                                                       port nets named as ports
+2026-12-21  xp_top    eco     -42.2     -2.97       +5.6      n/a       4      7087    final, ECO stage
 ==========  ========  ======  ========  ==========  ========  ========  =====  ======  ==========================
 
 Sign-off
@@ -74,11 +99,20 @@ xp_port   new netlist, margin -0.1 ps     whole     coverage, mutants, slack (ho
 xp_port   3 ps more hold uncertainty      whole     coverage, mutants, slack
 xp_vport  3 ps more hold uncertainty      partial   routing, slack
 xp_top    routed tile                     partial   slack, electrical (clocks unfinished)
+xp_port   second budget, ECO stage        whole     slack (-3.6 ps), record (old pending rows)
+xp_vport  second budget, ECO stage        whole     routing (3 M6 markers), slack (-1.8 ps), record
+xp_top    run C's layout, output port     whole,    structure, equiv, rtl (port nets), crossings (no
+          nets not named as their ports   stopped   entries yet), lvs and routing (one short), slack,
+                                                    electrical; stopped before drc, ir, power, gatesim
+xp_top    final tile (nets named)         whole     @FINAL_TOP@
 ========  ==============================  ========  =================================================
 
 The gatesim failure came from a bench that did not build while it was being edited. The last ``xp_vport`` run
 took slack, electrical, routing, LVS and clocks alone. The ``xp_top`` run took slack, electrical and clocks, and
-was stopped after 40 minutes with clocks unfinished. Every miss that stands is in the sign-off pending list.
+was stopped after 40 minutes with clocks unfinished. The whole run of the tile before its nets were named was
+stopped after 95 minutes, once its clock audit had passed, to free the machine for the final tile's run; its
+clocks, sdc, constrained, exceptions, grid, placement, parasitics, corners, macros, bench and coverage checks
+had passed. Every miss that stands is in the sign-off pending list.
 
 Records
 -------
@@ -88,3 +122,6 @@ Records
 * ``2026-12-21-route-markers.rst``: the router markers of the first routes.
 * ``2026-12-21-tile-route.rst``: the tile's clock tree, repair on global routes and detailed route.
 * ``2026-12-21-input-floor.rst``: the minimum arrival on the partitions' top-driven inputs.
+* ``2026-12-21-second-budgets.rst``: the second crossbar budget and the partitions' ECO stage.
+* ``2026-12-21-tile-reroute.rst``: port buffers, the slew limit and a whole route after repair on the tile.
+* ``2026-12-21-mutant-survivors.rst``: why the top bench's six surviving mutants cannot be seen at the pins.
