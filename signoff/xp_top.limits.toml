@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 58400
 
 [limits]
 ir_drop_pct = 1.5
@@ -92,3 +92,8 @@ min = 360.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 6.0
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 69000
