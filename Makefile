@@ -188,7 +188,8 @@ model:
 
 # OWN CHECKS
 # Scan shift through every chain and the die wrapper register, control outputs known after reset, the targets
-# that sign-off does not judge, and flat timing across the levels. They judge what the flow has built, and a missing database fails them.
+# that sign-off does not judge, the bond ports, and flat timing and clock arrival across the levels. They judge
+# what the flow has built, and a missing database fails them.
 CHECKS ?= $(BUILD)/checks
 CELL_MODELS := $(CHECKS)/cells.v
 MACRO_MODEL := tb/$(MACRO).sv
@@ -207,7 +208,7 @@ $(CELL_MODELS): scripts/liberty_cells.py
 	@mkdir -p $(CHECKS)
 	python3 scripts/liberty_cells.py --out $@ $(filter-out $(MACRO_LIB),$(LIBS_SS))
 
-.PHONY: check-scan check-xstate check-targets flat-timing own-checks
+.PHONY: check-scan check-xstate check-targets check-bond flat-parasitics flat-timing check-clocks own-checks cell-counts
 check-scan: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/scan; status=0; \
 	for level in $(LEVELS); do \
@@ -248,42 +249,75 @@ check-targets:
 	[ -n "$(top_database)" ] || { echo "targets of xp_top: no placed database"; status=1; }; \
 	exit $$status
 
-# Flat timing extracts each partition from its routed database. An unrouted top is estimated from its latest
-# database, with ideal clocks until its tree is built, which the report marks as degraded and which never passes.
-flat-timing:
-	@mkdir -p $(FLAT); \
-	for level in $(LEVELS); do \
-	  env LEVEL=$$level THREADS=$(THREADS) KIT=$(KIT) DATABASE=$(BUILD)/$$level/final.odb OUT=$(FLAT)/$$level.spef \
+# Bond ports of the routed tile, each one via to its xp_vport pin, and inside xp_vport each pin on one buffer
+check-bond:
+	@mkdir -p $(CHECKS)/bond; status=0; \
+	env LEVEL=xp_vport RESULTS=$(BUILD)/xp_vport THREADS=$(THREADS) DATABASE=$(BUILD)/xp_vport/final.odb $(LAYOUT) \
+	  -log $(CHECKS)/bond/xp_vport.log flow/check_bond.tcl || status=1; \
+	case "$(top_database)" in \
+	  *final.odb) env LEVEL=xp_top RESULTS=$(BUILD)/xp_top THREADS=$(THREADS) DATABASE=$(top_database) $(LAYOUT) \
+	    -log $(CHECKS)/bond/xp_top.log flow/check_bond.tcl || status=1 ;; \
+	  *) echo "bond ports of xp_top: the tile is not routed"; status=1 ;; \
+	esac; \
+	exit $$status
+
+# FLAT TIMING
+# Flat timing and the clock check read every level's netlist and parasitics. Each partition is extracted from its
+# routed database. An unrouted top is estimated from its latest database, with ideal clocks until its tree is
+# built, which the reports mark as degraded and which never passes. Each report ends on its verdict.
+top_routed = $(if $(filter %final.odb,$(top_database)),1,0)
+top_tree = $(if $(filter %final.odb %tile_cts.odb,$(top_database)),1,0)
+flat_env = env FLAT=$(FLAT) ROUTED=$(top_routed) TREE=$(top_tree) TOP_DATABASE="$(top_database)" THREADS=$(THREADS) \
+  LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)"
+
+flat-parasitics:
+	@mkdir -p $(FLAT)
+	@for level in $(LEVELS); do \
+	  $(STAMP) $(FLAT)/$$level.stamp --in $(BUILD)/$$level/final.odb flow/flat_parasitics.tcl \
+	    --out $(FLAT)/$$level.spef $(FLAT)/$$level.v -- \
+	    env LEVEL=$$level THREADS=$(THREADS) KIT=$(KIT) DATABASE=$(BUILD)/$$level/final.odb OUT=$(FLAT)/$$level.spef \
 	    ROUTED=1 $(LAYOUT) -log $(FLAT)/$$level.log flow/flat_parasitics.tcl > /dev/null \
 	    || { tail -3 $(FLAT)/$$level.log; exit 1; }; \
-	done; \
-	top="$(top_database)"; \
-	case "$$top" in \
-	  *final.odb) routed=1 tree=1 ;; \
-	  *tile_cts.odb) routed=0 tree=1 ;; \
-	  *) routed=0 tree=0 ;; \
-	esac; \
-	env LEVEL=xp_top THREADS=$(THREADS) KIT=$(KIT) DATABASE="$$top" OUT=$(FLAT)/xp_top.spef ROUTED=$$routed \
-	  LIBS_SS="$(LIBS_SS)" VIEWS="$(filter %.lib,$(TILE_VIEWS))" $(LAYOUT) -log $(FLAT)/xp_top.log \
-	  flow/flat_parasitics.tcl > /dev/null || { tail -3 $(FLAT)/xp_top.log; exit 1; }; \
-	status=0; \
+	done
+	@[ -n "$(top_database)" ] || { echo "flat timing: xp_top has no placed database"; exit 1; }
+	@$(STAMP) $(FLAT)/xp_top.stamp --in $(top_database) flow/flat_parasitics.tcl $(filter %.lib,$(TILE_VIEWS)) \
+	  --out $(FLAT)/xp_top.spef $(FLAT)/xp_top.v -- \
+	  env LEVEL=xp_top THREADS=$(THREADS) KIT=$(KIT) DATABASE="$(top_database)" OUT=$(FLAT)/xp_top.spef \
+	  ROUTED=$(top_routed) LIBS_SS="$(LIBS_SS)" VIEWS="$(filter %.lib,$(TILE_VIEWS))" $(LAYOUT) -log $(FLAT)/xp_top.log \
+	  flow/flat_parasitics.tcl > /dev/null || { tail -3 $(FLAT)/xp_top.log; exit 1; }
+
+flat-timing: flat-parasitics
+	@status=0; \
 	for mode in func shift; do \
 	  rm -f $(FLAT)/$$mode.rst; \
-	  env FLAT=$(FLAT) MODE=$$mode ROUTED=$$routed TREE=$$tree TOP_DATABASE="$$top" \
-	    SDC=constraints/xp_top_$$mode.sdc REPORT=$(FLAT)/$$mode.rst THREADS=$(THREADS) LIBS_SS="$(LIBS_SS)" \
-	    LIBS_FF="$(LIBS_FF)" $(LAYOUT) -log $(FLAT)/$$mode.log flow/flat_timing.tcl > /dev/null \
-	    || { status=1; tail -1 $(FLAT)/$$mode.log; }; \
+	  $(flat_env) MODE=$$mode SDC=constraints/xp_top_$$mode.sdc REPORT=$(FLAT)/$$mode.rst $(LAYOUT) \
+	    -log $(FLAT)/$$mode.log flow/flat_timing.tcl > /dev/null || { status=1; tail -1 $(FLAT)/$$mode.log; }; \
 	  cat $(FLAT)/$$mode.rst 2>/dev/null; \
+	  grep -qx "Verdict: pass" $(FLAT)/$$mode.rst 2>/dev/null || status=1; \
 	done; \
+	exit $$status
+
+# Clock arrival at the boundary registers of every instance and of the top, at SS and FF
+check-clocks: flat-parasitics
+	@rm -f $(FLAT)/clocks.rst; status=0; \
+	$(flat_env) MODE=func SDC=constraints/xp_top_func.sdc REPORT=$(FLAT)/clocks.rst $(LAYOUT) -log $(FLAT)/clocks.log \
+	  flow/flat_clocks.tcl > /dev/null || { status=1; tail -1 $(FLAT)/clocks.log; }; \
+	cat $(FLAT)/clocks.rst 2>/dev/null; \
+	grep -qx "Verdict: pass" $(FLAT)/clocks.rst 2>/dev/null || status=1; \
 	exit $$status
 
 own-checks:
 	@failed=""; \
-	for check in check-scan check-xstate check-targets flat-timing; do \
+	for check in check-scan check-xstate check-targets check-bond flat-timing check-clocks; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: pass"
+
+# Cells per level and for the tile at synthesis, placement and routing (a report, not a check)
+cell-counts:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/cell_counts.py --build $(BUILD) > $(CHECKS)/cell_counts.txt && cat $(CHECKS)/cell_counts.txt
 
 # SIGN-OFF AND HAND-OFF
 # make signoff rebuilds every level to GDS, runs the sign-off command at each level, partitions first, and then the

@@ -166,3 +166,84 @@ Second review
        partition's own sign-off run (the sign-off command's default for a
        hardened block), SRAMs included.
      - top-level IR run
+
+Review after the first full pass
+--------------------------------
+
+The first full pass read 25.6% (VDD) and 45.7% (VSS) of static drop at the
+centre of ``u_vport`` against the top's 1.5% share, and 1,096 tile ports
+without a buffer of the top's own. The plan's power grid and port buffers
+were changed and reviewed again from the requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - No M7, M8 or M9 strap crossed the bond window, so the window's
+       share of ``xp_vport``'s 54 mW flowed along 0.288 um M6 straps from
+       their ends: 179 mV on VDD at (128.80, 209.92) um.
+     - blocks sign-off
+     - The M8 and M9 mesh crosses the window in the gaps between terminal
+       rows and columns, both rails in every gap, with an opening above
+       every terminal. It reaches ``xp_vport``'s M6 straps (a VDD and VSS
+       pair in every row gap) through via stacks on the same two M7
+       tracks of each gap. The cause of the VSS drop being nearly twice
+       the VDD drop is found and fixed.
+     - the top's IR run, the window's M7 use at global route
+   * - R14
+     - With M8 and M9 at 0.401 ohm/sq, straps of at most 0.89 um in a
+       1.82 um gap and 85.7 mA per rail in ``xp_vport``, feed points every
+       40 um gave 1.55% to 1.74% in the window against 1.5%.
+     - blocks sign-off
+     - Feed points every 20 um on M9 outside the window, and the 22 bond
+       sites that the 654 bond nets leave free become VDD and VSS
+       terminals in mirror pairs, each a feed point of its rail.
+     - the top's IR run, the combined drop per rail against 2.5%
+       (``make ir-combined``)
+   * - R15
+     - Each ``z_*`` port is one M7 terminal with one via to an
+       ``xp_vport`` pin, and no top cell can stand over ``xp_vport``, so
+       the bond ports cannot have a buffer of the top's own, and the
+       sign-off command counts a hardened block's pin as logic.
+     - blocks sign-off
+     - ``xp_vport`` buffers its bond ports at its own level. The top's
+       port buffer item stays pending for the bond ports, and an own
+       check stands in: every ``z_*`` port meets exactly one
+       ``xp_vport`` bond pin through one via, and that pin meets only its
+       port buffer.
+     - the bond port check of ``make own-checks``, seen to fail on a
+       netlist in which a bond pin meets a gate
+   * - R16
+     - ``xp_vport`` is 92.6 um tall, so below a 3 um north strip it ends
+       about 9.6 um into the horizontal arm, and the centre's east-west
+       use rises from about 68% to 77%.
+     - costs margin
+     - The north strip is sized from the north link's buffer count and
+       pin access, the centre's track count is taken from the real south
+       edge of ``xp_vport``, and the north link is budgeted for about
+       93 um of M7 over ``xp_vport``, driven from the strip.
+     - the top's global route at the centre
+   * - R17
+     - A drawn via stack from each terminal to the bond surface would put
+       V7 to V9, M8 and M9 on 654 signal nets, which the top's M7 routing
+       limit fails.
+     - blocks sign-off if drawn
+     - The stack belongs to die integration and is not drawn. The
+       openings in M8 and M9 are sized for it, and the integration notes
+       say so.
+     - the top's routing check
+   * - R18
+     - M7's width table allows 0.032, 0.16, 0.288, 0.416 and 0.544 um, so
+       a 0.5 um terminal is illegal, and every other column of the 2.4 um
+       grid sits half a track off.
+     - minor
+     - Terminals are 0.416 um, centred exactly on the grid. The via to the
+       M6 pin stands on an M7 track inside the terminal.
+     - the top's DRC and routing checks, the bond terminal target of
+       ``make check-targets``

@@ -11,14 +11,16 @@ set failures {}
 puts "targets of $level on $database"
 
 # TARGETS
-# Utilization is judged on the placed design, before the router's repair and fill.
+# Utilization is judged on the placed design, before the router's repair and fill. The outline goals are judged
+# by sign-off from each level's limits, so they are not repeated here.
 set utilization_targets {xp_port 54.0 xp_vport 52.0}
 set utilization_tolerance 1.0
 set channel_limit 12.0
 set slvt_limit 32.0
 set bond_terminals 654
+set bond_sites 26
 set bond_grid 2.4
-set bond_size 0.5
+set bond_width 0.416
 set tile_placements {n {west north R0} e {east north MY} s {east south R180} w {west south MX}}
 
 proc fail {message} {
@@ -253,43 +255,60 @@ if {$level eq "xp_top"} {
   }
 
   # BOND TERMINALS
-  # One M7 pin over each M6 bond pin of xp_vport, on the bond grid, each transmit terminal at the mirror place of
-  # its receive partner about the tile's north-south centre line
+  # The window's sites lie on the bond grid, its columns half a pitch either side of the tile's north-south centre
+  # line and its rows on one pitch. A site holds one M7 terminal of M7's table width: a bond port over its xp_vport
+  # pin, with z_tx_* at the mirror site of its z_rx_* partner, or a supply terminal whose mirror site holds the
+  # same supply.
+  set tolerance 0.001
+  set half_sites [expr {$bond_sites / 2}]
+  set width_table [odb::dbStringProperty_find [$tech findLayer M7] LEF58_WIDTHTABLE]
+  if {$width_table eq "NULL" || [lsearch -exact -real [lrange [$width_table getValue] 1 end-1] $bond_width] < 0} {
+    fail "M7's width table does not hold $bond_width um"
+  }
+
+  # Nearest site {column row dx dy} of a centre, columns counted out from the centre line (west negative), or an
+  # empty list outside the window
+  proc nearest_site {x y} {
+    global centre_x bond_grid bond_sites half_sites row_origin
+    set offset [expr {abs($x - $centre_x) - $bond_grid / 2}]
+    set column [expr {round($offset / $bond_grid)}]
+    set row [expr {round(($y - $row_origin) / $bond_grid)}]
+    if {$column < 0 || $column >= $half_sites || $row < 0 || $row >= $bond_sites} {
+      return {}
+    }
+    list [expr {$x < $centre_x ? -$column - 1 : $column + 1}] $row \
+      [expr {abs($offset - $column * $bond_grid)}] [expr {abs($y - $row_origin - $row * $bond_grid)}]
+  }
+
+  # Terminals {name {x y box}} of the bond ports, and of the supplies on M7
   set terminals [dict create]
-  set off_pin 0
-  set wrong_shape 0
+  set wrong_shape {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![string match z_* $name]} continue
-    set pins [$bterm getBPins]
-    if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
-      incr wrong_shape
+    set boxes [concat {*}[lmap pin [$bterm getBPins] {$pin getBoxes}]]
+    if {[llength $boxes] != 1} {
+      lappend wrong_shape $name
       continue
     }
-    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set box [lindex $boxes 0]
     lassign [box_microns $box] x0 y0 x1 y1
-    if {[[$box getTechLayer] getName] ne "M7" || $x1 - $x0 > $bond_size + 0.0005 || $y1 - $y0 > $bond_size + 0.0005} {
-      incr wrong_shape
+    if {[[$box getTechLayer] getName] ne "M7" || abs($x1 - $x0 - $bond_width) > $tolerance ||
+        abs($y1 - $y0 - $bond_width) > $tolerance} {
+      lappend wrong_shape $name
     }
-    set x [expr {($x0 + $x1) / 2}]
-    set y [expr {($y0 + $y1) / 2}]
-    dict set terminals $name [list $x $y]
-    set under 0
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] ne "xp_vport"} continue
-      set layers {}
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach pin_box [$mpin getGeometry] {
-          lappend layers [[$pin_box getTechLayer] getName]
-        }
+    dict set terminals $name [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $box]
+  }
+  set supplies {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M7"} continue
+        lassign [box_microns $box] x0 y0 x1 y1
+        lappend supplies [list [[$bterm getNet] getName] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] \
+          [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
       }
-      lassign [box_microns [$iterm getBBox]] px0 py0 px1 py1
-      if {[lsort -unique $layers] eq "M6" && $x >= $px0 && $x <= $px1 && $y >= $py0 && $y <= $py1} {
-        set under 1
-      }
-    }
-    if {!$under} {
-      incr off_pin
     }
   }
   set count [dict size $terminals]
@@ -297,55 +316,193 @@ if {$level eq "xp_top"} {
   if {$count != $bond_terminals} {
     fail "$count bond terminals, not $bond_terminals"
   }
-  if {$wrong_shape} {
-    fail "$wrong_shape bond terminals are not single M7 shapes of at most $bond_size um square"
+  if {[llength $wrong_shape]} {
+    fail "[llength $wrong_shape] bond terminals are not single M7 squares of $bond_width um\
+ ([join [lrange $wrong_shape 0 2] ", "])"
   }
-  if {$off_pin} {
-    fail "$off_pin bond terminals are not over an M6 pin of xp_vport on their net"
-  }
+
   if {$count} {
-    set xs [lmap position [dict values $terminals] {lindex $position 0}]
-    set ys [lmap position [dict values $terminals] {lindex $position 1}]
-    set x_origin [tcl::mathfunc::min {*}$xs]
-    set y_origin [tcl::mathfunc::min {*}$ys]
-    # Each coordinate's offset from the grid through the first terminal; their spread is what no choice of grid
-    # origin can take away.
-    set spreads {}
-    foreach values [list $xs $ys] origin [list $x_origin $y_origin] {
-      set residues [lmap value $values {
-        expr {($value - $origin) - round(($value - $origin) / $bond_grid) * $bond_grid}
-      }]
-      lappend spreads [expr {[tcl::mathfunc::max {*}$residues] - [tcl::mathfunc::min {*}$residues]}]
+    # The rows' origin is the commonest row place, so that one stray terminal does not move the rest.
+    set phases [dict create]
+    dict for {name terminal} $terminals {
+      set y [lindex $terminal 1]
+      dict incr phases [format %.3f [expr {$y - floor($y / $bond_grid) * $bond_grid}]]
     }
-    lassign $spreads spread_x spread_y
-    puts [format "bond grid: columns within %.3f um and rows within %.3f um of the %.1f um grid" $spread_x $spread_y \
-      $bond_grid]
-    if {max($spread_x, $spread_y) > 0.001} {
-      fail [format "bond terminals spread %.3f um (x) and %.3f um (y) about the %.1f um grid" $spread_x $spread_y \
-        $bond_grid]
+    set phase [lindex [lsort -stride 2 -index 1 -integer -decreasing $phases] 0]
+    set lowest [tcl::mathfunc::min {*}[lmap terminal [dict values $terminals] {lindex $terminal 1}]]
+    set row_origin [expr {$phase + round(($lowest - $phase) / $bond_grid) * $bond_grid}]
+
+    # GRID
+    set sites [dict create]
+    set off_grid {}
+    set outside {}
+    set worst_x 0.0
+    set worst_y 0.0
+    dict for {name terminal} $terminals {
+      lassign $terminal x y
+      set site [nearest_site $x $y]
+      if {![llength $site]} {
+        lappend outside $name
+        continue
+      }
+      lassign $site column row dx dy
+      set worst_x [expr {max($worst_x, $dx)}]
+      set worst_y [expr {max($worst_y, $dy)}]
+      if {max($dx, $dy) > $tolerance} {
+        lappend off_grid $name
+      }
+      if {[dict exists $sites [list $column $row]]} {
+        fail "$name is nearest the site of [dict get $sites [list $column $row]]"
+      }
+      dict set sites [list $column $row] $name
     }
+    puts [format "bond grid: columns at x = %.3f +- (%.1f + %.1f k) um, off by up to %.3f um; rows on a %.1f um\
+ pitch, off by up to %.3f um" $centre_x [expr {$bond_grid / 2}] $bond_grid $worst_x $bond_grid $worst_y]
+    if {[llength $outside]} {
+      fail "[llength $outside] bond terminals are outside the $bond_sites x $bond_sites window\
+ ([join [lrange $outside 0 2] ", "])"
+    }
+    if {[llength $off_grid]} {
+      fail [format "%d bond terminals are more than %.3f um off their sites (%s)" [llength $off_grid] $tolerance \
+        [join [lrange $off_grid 0 2] ", "]]
+    }
+
+    # MIRROR
     set unmirrored 0
     set worst_offset 0.0
-    dict for {name position} $terminals {
+    dict for {name terminal} $terminals {
       if {![string match z_rx_* $name]} continue
       set partner [string map {z_rx_ z_tx_} $name]
       if {![dict exists $terminals $partner]} {
         incr unmirrored
         continue
       }
-      lassign $position x y
+      lassign $terminal x y
       lassign [dict get $terminals $partner] partner_x partner_y
       set offset [expr {max(abs($x + $partner_x - 2 * $centre_x) / 2, abs($y - $partner_y))}]
       set worst_offset [expr {max($worst_offset, $offset)}]
-      if {$offset > 0.001} {
+      if {$offset > $tolerance} {
         incr unmirrored
       }
     }
     puts [format "bond mirror: transmit terminals at most %.3f um from the mirror place of their receive partners" \
       $worst_offset]
     if {$unmirrored} {
-      fail [format "%d z_rx_* terminals have no z_tx_* partner at their mirror place about x = %.3f um\
- (up to %.3f um off)" $unmirrored $centre_x $worst_offset]
+      fail [format "%d z_rx_* terminals have no z_tx_* partner within %.3f um of their mirror place about\
+ x = %.3f um (up to %.3f um off)" $unmirrored $tolerance $centre_x $worst_offset]
+    }
+
+    # VIA ROOM
+    # A V6 cut centred on an M7 track must fit inside both the terminal and the M6 pin under it.
+    set cut {}
+    foreach via [$tech getVias] {
+      if {[[$via getBottomLayer] getName] ne "M6" || [[$via getTopLayer] getName] ne "M7"} continue
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+          set cut [list [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]]
+        }
+      }
+      if {[llength $cut]} break
+    }
+    set tracks {}
+    foreach grid [$block getTrackGrids] {
+      if {[[$grid getTechLayer] getName] eq "M7"} {
+        set tracks [$grid getGridX]
+      }
+    }
+    if {![llength $cut] || ![llength $tracks]} {
+      fail "no M6 to M7 via or no M7 tracks to judge the bond vias by"
+    } else {
+      lassign $cut cut_width cut_height
+      set no_room {}
+      dict for {name terminal} $terminals {
+        set box [lindex $terminal 2]
+        set pins [lmap iterm [[[$block findBTerm $name] getNet] getITerms] {
+          expr {[[[$iterm getInst] getMaster] getName] eq "xp_vport" ? $iterm : [continue]}
+        }]
+        set room 0
+        foreach iterm $pins {
+          set layers [concat {*}[lmap mpin [[$iterm getMTerm] getMPins] {
+            lmap geometry [$mpin getGeometry] {[$geometry getTechLayer] getName}
+          }]]
+          if {[lsort -unique $layers] ne "M6"} continue
+          set pin [$iterm getBBox]
+          set x0 [expr {max([$box xMin], [$pin xMin]) + $cut_width / 2}]
+          set x1 [expr {min([$box xMax], [$pin xMax]) - $cut_width / 2}]
+          set height [expr {min([$box yMax], [$pin yMax]) - max([$box yMin], [$pin yMin])}]
+          if {$height < $cut_height} continue
+          foreach track $tracks {
+            if {$track >= $x0 && $track <= $x1} {
+              set room 1
+              break
+            }
+          }
+        }
+        if {!$room} {
+          lappend no_room $name
+        }
+      }
+      puts "bond vias: [expr {$count - [llength $no_room]}] of $count terminals have room for a V6 cut on an M7 track\
+ inside their xp_vport pin"
+      if {[llength $no_room]} {
+        fail "[llength $no_room] bond terminals have no room for a V6 cut on an M7 track inside both the terminal\
+ and an M6 pin of xp_vport on their net ([join [lrange $no_room 0 2] ", "])"
+      }
+    }
+
+    # SUPPLY TERMINALS
+    set free_sites {}
+    for {set row 0} {$row < $bond_sites} {incr row} {
+      for {set column 1} {$column <= $half_sites} {incr column} {
+        foreach site [list [list -$column $row] [list $column $row]] {
+          if {![dict exists $sites $site]} {
+            lappend free_sites $site
+          }
+        }
+      }
+    }
+    set supply_sites [dict create]
+    set stray 0
+    foreach supply $supplies {
+      lassign $supply net x y width height
+      set site [nearest_site $x $y]
+      if {![llength $site]} continue
+      lassign $site column row dx dy
+      set key [list $column $row]
+      if {max($dx, $dy) > $tolerance || [dict exists $sites $key] || [dict exists $supply_sites $key] ||
+          abs($width - $bond_width) > $tolerance || abs($height - $bond_width) > $tolerance} {
+        incr stray
+        continue
+      }
+      dict set supply_sites $key $net
+    }
+    set empty 0
+    set unpaired 0
+    foreach site $free_sites {
+      if {![dict exists $supply_sites $site]} {
+        incr empty
+        continue
+      }
+      set mirror [list [expr {-[lindex $site 0]}] [lindex $site 1]]
+      if {![dict exists $supply_sites $mirror] || [dict get $supply_sites $mirror] ne [dict get $supply_sites $site]} {
+        incr unpaired
+      }
+    }
+    set nets [lmap {site net} $supply_sites {set net}]
+    puts "supply terminals: [llength $free_sites] free sites, [dict size $supply_sites] hold an M7 supply terminal\
+ ([llength [lsearch -all $nets VDD]] VDD, [llength [lsearch -all $nets VSS]] VSS), $unpaired without the same supply\
+ at the mirror site"
+    if {[llength $free_sites] != $bond_sites * $bond_sites - $bond_terminals} {
+      fail "[llength $free_sites] free sites in the bond window, not [expr {$bond_sites * $bond_sites - $bond_terminals}]"
+    }
+    if {$empty} {
+      fail "$empty free sites of the bond window hold no supply terminal of $bond_width um on M7"
+    }
+    if {$unpaired} {
+      fail "$unpaired supply terminals do not have the same supply at their mirror site"
+    }
+    if {$stray} {
+      fail "$stray M7 supply shapes in the bond window are not terminals on free sites"
     }
   }
 }

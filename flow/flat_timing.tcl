@@ -1,52 +1,54 @@
-set_thread_count $env(THREADS)
-set flat $env(FLAT)
-set mode $env(MODE)
-set routed $env(ROUTED)
-set tree $env(TREE)
+source [file join [file dirname [info script]] flat_design.tcl]
 
-# LIBRARIES
-# Setup and hold are both timed at both corners.
-define_corners ss ff
-foreach lib $env(LIBS_SS) {
-  read_liberty -corner ss $lib
-}
-foreach lib $env(LIBS_FF) {
-  read_liberty -corner ff $lib
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
 }
 
-# NETLISTS
-# The top's netlist instantiates the partitions by module name, so their netlists make the hierarchy.
-foreach level {xp_top xp_port xp_vport} {
-  read_verilog [file join $flat $level.v]
+proc ps {value} {
+  format "%.1f" $value
 }
-link_design xp_top
 
-# PARASITICS
-# Each partition's extracted file is read once for every instance of it.
-set partitions {}
-foreach cell [get_cells *] {
-  set module [get_property $cell ref_name]
-  if {$module in {xp_port xp_vport}} {
-    lappend partitions [get_full_name $cell] $module
+# ANNOTATION
+# A driver without parasitics is timed on an estimate. Only drivers whose net has no load may go without.
+set unannotated_file [string map {.rst .unannotated.txt} $env(REPORT)]
+report_parasitic_annotation -report_unannotated > $unannotated_file
+set channel [open $unannotated_file]
+set annotation [split [read $channel] \n]
+close $channel
+set counted 0
+set loaded {}
+foreach line $annotation {
+  set line [string trim $line]
+  if {$line eq ""} continue
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    incr counted
+    if {$kind eq "partially unannotated" && $count > 0} {
+      fail "$count drivers are annotated only in part"
+    }
+    continue
+  }
+  set pin [get_pins -quiet $line]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $line]
+  }
+  if {![llength $pin]} {
+    fail "unread line of the annotation report: $line"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && ([llength [get_pins -quiet -of_objects $net]] > 1 ||
+      [llength [get_ports -quiet -of_objects $net]])} {
+    lappend loaded $line
   }
 }
-if {[llength $partitions] != 10} {
-  error "flat timing: found partition instances [dict keys $partitions], not four xp_port and one xp_vport"
+if {$counted != 2} {
+  fail "the annotation report has not both of its counts"
 }
-read_spef [file join $flat xp_top.spef]
-dict for {instance module} $partitions {
-  read_spef -path $instance [file join $flat $module.spef]
+if {[llength $loaded]} {
+  fail "nets with loads but no parasitics, timed on estimates: [llength $loaded]\
+ ([join [lrange $loaded 0 2] ", "])"
 }
-set unannotated [string map {.rst .unannotated.txt} $env(REPORT)]
-report_parasitic_annotation -report_unannotated > $unannotated
-
-# CONSTRAINTS
-# Once the top has its clock tree, every tree is timed as built. Before that the clocks stay ideal, since the
-# top's clock nets would skew every boundary path.
-if {$tree} {
-  set ::clock_tree_built 1
-}
-read_sdc $env(SDC)
 
 # SUMMARY
 set lines {}
@@ -58,42 +60,39 @@ if {!$routed} {
     "The clocks are ideal, since the top has no clock tree yet."}]
   lappend lines "These figures are estimates and no pass. The partitions are extracted from their routes."
   lappend lines ""
-}
-set faults {}
-foreach level {xp_top xp_port xp_vport} {
-  set note [file join $flat $level.spef.faults]
-  if {[file exists $note]} {
-    set channel [open $note]
-    lappend faults [string trim [read $channel]]
-    close $channel
-  }
+  fail "the top is not routed, so its parasitics are estimates"
 }
 foreach fault $faults {
   lappend lines "FAULTS: $fault. Its nets there are timed on approximate parasitics, so the run is no pass."
   lappend lines ""
-}
-proc ps {value} {
-  format "%.1f" $value
+  fail "extraction met layout faults: $fault"
 }
 lappend lines "======  ========  ========  ========  ========"
 lappend lines "corner  setup     setup     hold      hold"
 lappend lines "        WNS (ps)  TNS (ps)  WNS (ps)  TNS (ps)"
 lappend lines "======  ========  ========  ========  ========"
-set worst 0.0
 foreach corner {ss ff} {
   set setup [worst_slack -max -corner $corner]
   set hold [worst_slack -min -corner $corner]
-  set worst [expr {min($worst, $setup, $hold)}]
   set setup_total [total_negative_slack -max -corner $corner]
   set hold_total [total_negative_slack -min -corner $corner]
   lappend lines [format "%-6s  %8s  %8s  %8s  %8s" $corner [ps $setup] [ps $setup_total] [ps $hold] [ps $hold_total]]
+  foreach check {setup hold} slack [list $setup $hold] {
+    # No path at all leaves the worst slack at the timer's infinity.
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      fail "no $check path at $corner"
+    } elseif {$slack < 0} {
+      fail "$check at $corner misses by [ps [expr {-$slack}]] ps"
+    }
+  }
 }
 lappend lines "======  ========  ========  ========  ========"
 lappend lines ""
 
 # BOUNDARY SLACK
 # The worst setup slack at SS and hold slack at FF of the paths through each port of a partition instance, by
-# direction and by port group. A group that no constrained path passes shows a dash.
+# direction and by port group. A group that no constrained path passes shows a dash. Every instance must have
+# constrained paths through both its inputs and its outputs.
 proc worst_through {pins delay corner} {
   set worst ""
   foreach path [find_timing_paths -through $pins -path_delay $delay -corner $corner -group_path_count 1] {
@@ -122,8 +121,14 @@ dict for {instance module} $partitions {
         lappend pins {*}$members
       }
     }
-    lappend by_side [format "%-9s  %-7s  %8s  %8s" $instance $side [worst_through $pins max ss] \
-      [worst_through $pins min ff]]
+    set setup [worst_through $pins max ss]
+    set hold [worst_through $pins min ff]
+    lappend by_side [format "%-9s  %-7s  %8s  %8s" $instance $side $setup $hold]
+    foreach check {setup hold} worst [list $setup $hold] {
+      if {$worst eq "-"} {
+        fail "$instance has no constrained $check path through its $side"
+      }
+    }
   }
   foreach key [lsort [dict keys $groups]] {
     lassign $key direction group
@@ -145,24 +150,40 @@ lappend lines "                                 SS (ps)   FF (ps)"
 lappend lines "=========  ======  ============  ========  ========"
 lappend lines {*}$by_group
 lappend lines "=========  ======  ============  ========  ========"
+lappend lines ""
 
+# PATHS
+set setup_file [string map {.rst .setup.txt} $env(REPORT)]
+set hold_file [string map {.rst .hold.txt} $env(REPORT)]
+report_checks -path_delay max -corner ss -group_path_count 10 -format end > $setup_file
+report_checks -path_delay min -corner ff -group_path_count 10 -format end > $hold_file
+foreach file [list $setup_file $hold_file] {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {[string trim $text] eq "" || [string match "*No paths found*" $text]} {
+    fail "[file tail $file] lists no path"
+  }
+}
+
+# VERDICT
+# The report ends on its verdict line, which the Makefile reads, so a run that stops early never passes.
+if {[llength $failures]} {
+  lappend lines "Verdict: fail"
+  lappend lines ""
+  foreach failure $failures {
+    lappend lines "* $failure"
+  }
+} else {
+  lappend lines "Verdict: pass"
+}
 set report [open $env(REPORT) w]
 foreach line $lines {
   puts $line
   puts $report $line
 }
 close $report
-report_checks -path_delay max -corner ss -group_path_count 10 -format end > [string map {.rst .setup.txt} $env(REPORT)]
-report_checks -path_delay min -corner ff -group_path_count 10 -format end > [string map {.rst .hold.txt} $env(REPORT)]
-
-# VERDICT
-if {[llength $faults]} {
-  error "flat timing, $mode mode: parasitics extracted from a layout with faults, no pass"
-}
-if {!$routed} {
-  error "flat timing, $mode mode: degraded run on an unrouted top, no pass"
-}
-if {$worst < 0} {
-  error [format "flat timing, %s mode: worst slack %.1f ps" $mode $worst]
+if {[llength $failures]} {
+  error "flat timing, $mode mode: [llength $failures] failures"
 }
 puts "flat timing, $mode mode: pass"
