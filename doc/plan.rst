@@ -433,34 +433,141 @@ channel (16 entries of 320 bits) to keep one channel at full rate, and the
 Floorplan
 ---------
 
-The tile is square and its size is derived by the floorplan script from
-the partitions' outlines and the wire count of the horizontal arm.
+The tile is square. The four ``xp_port`` instances stand flush in its
+corners, ``xp_vport`` stands on the tile's north-south centre line under the
+bond window, and a strip of the top's own rows runs along the north edge
+above it. The floorplan script derives the side from the partitions' outlines,
+the tracks of their pins and the wire count of the horizontal arm. The sizes
+below are those of the floorplan stage of 2026-12-21 in ``build/next``
+(uncommitted work), on today's partitions.
 
-=============================  ======================================  ===========
+=============================  ======================================  ===================
 item                           derivation                              size
-=============================  ======================================  ===========
-``xp_port``                    synthesized area and macros at 54%      80.1 x 86.9 um
-``xp_vport``                   synthesized area and macros at 52%      94.7 x 92.6 um
-vertical arm                   ``xp_vport`` and a 1.08 um channel on   96.9 um
-                               each side
-horizontal arm                 2 x 1,353 ``xp_port`` pins per side on  83.2 um
-                               55% of the tracks up to M7
-tile                           larger of 2 x 80.1 + 96.9 and           257.04 um
-                               2 x 86.9 + 76.6, in whole rows
-bond window                    26 x 26 terminals at 2.4 um             62.4 um
-=============================  ======================================  ===========
+=============================  ======================================  ===================
+``xp_port``                    synthesized area and macros at 54%      80.892 x 88.020 um
+``xp_vport``                   synthesized area and macros at 52%      94.014 x 92.070 um
+vertical arm                   side less two ``xp_port`` widths,       99.846 um
+                               ``xp_vport`` centred with 2.916 um
+                               on each side
+centre                         2 x 1,353 ``xp_port`` pins on 55% of    77.996 um
+                               the 64.2 horizontal tracks per um       (76.59 needed)
+                               (M2, M4, M6), from the south ports up
+                               to the south edge of ``xp_vport``
+horizontal arm                 side less two ``xp_port`` heights       85.590 um
+north strip                    9 rows for 654 buffers, the 1.08 um     3.544 um
+                               halo, and the M6 step of ``xp_vport``
+tile                           least whole rows that meet all of the   261.630 um
+                               above and put every partition pin on a  (969 rows)
+                               track, at most 262.68 um
+bond window                    26 x 26 sites at 2.4 um                 62.4 um
+=============================  ======================================  ===================
+
+The tile covers 68,450 um2 against the outline goal of 69,000 um2.
+``xp_vport`` (166.016 to 258.086 um) reaches 7.6 um below the top of the
+horizontal arm (173.610 um), so the centre's east-west tracks are counted
+from the partition's real south edge.
 
 * ``u_port_n`` is placed north-west at R0, ``u_port_e`` north-east at MY,
   ``u_port_s`` south-east at R180 and ``u_port_w`` south-west at MX. All
   link, crossbar and allocator pins of ``xp_port`` are on its horizontal
   inner edge, so in every placement they face the horizontal arm.
-* ``u_vport`` stands in the north arm under the bond window. Its bond pins
-  are M6 shapes right under the top's M7 terminals. Receive bits fill the
-  west half of the window and each transmit bit takes the mirror site about
-  the window's north-south centre line, which is the tile's.
 * Inside each partition the five macros stand along the outer edge in
   mirrored pairs whose pin edges share a channel of 10.8 um that opens
   toward the logic.
 * Partitions route M1 to M6 and end their grids in M6 straps, which are
   their supply pins. The top routes signals up to M7 and carries its power
   mesh on M8 and M9, out of the bond window.
+
+Tile side
+~~~~~~~~~
+
+A partition's pins lie on its own tracks, which have the kit's offsets, and
+the router reaches no pin off the tracks of its layer. Three rules follow.
+
+* The side is a whole number of rows (0.27 um).
+* A mirrored east port, flush with the edge, puts a pin at the side less the
+  pin's own offset. Its M3 pins meet the M3 tracks only when the side is an
+  odd number of rows. No side puts its M5 pins on the kit's M5 tracks as well,
+  so M5 carries a second pattern of tracks through them.
+* ``xp_vport`` stands at x = (side - width) / 2. Its M3 and M5 pins stay on
+  track when that x is a multiple of 0.144 um (the common multiple of the
+  0.036 and 0.048 um pitches), or when its M5 pins fall on the second
+  pattern. Its y is a multiple of 0.064 um, so that its M6 bond pins stay on
+  M6 tracks.
+
+Together these leave at most one side in every 16 rows (4.32 um) for a given
+width of ``xp_vport``. With 94.014 um they are 257.31 and 261.63 um, and the
+smaller leaves the centre 73.7 um high against 76.59 um, so the side is
+261.63 um. ``xp_vport`` will grow by about 1.5% in area. Of its possible
+widths from 94.0 to 95.5 um (2.16 um of margin and whole sites of 0.054 um),
+only 94.014, 94.338, 94.554, 94.878 and 95.418 um find a side up to
+262.68 um at the same aspect ratio. 94.878 um (1,717 sites of core) keeps the
+side at 261.63 um with a centre of about 77 um.
+
+North strip
+~~~~~~~~~~~
+
+Each of the 654 north link bits comes in on M7 at the north edge, drops to its
+buffer's input and leaves from its output again on M7, south over
+``xp_vport``. The link's pins stand between 103.9 and 157.8 um, the south
+link's places (see Pins).
+
+* Via stacks: two per bit (V6 down to V1 and back up), 1,308 in the strip.
+* M7: every bit takes exactly one track at any height of the strip, its
+  input wire above its buffer and its output wire below, which is 654 of the
+  843 tracks under its pins. The strip's M2 to M6 let a wire step to a free
+  track beside the M7 straps.
+* M2 to M6: each bit needs two short steps from its M7 track to its buffer's
+  pins, about 1 um of horizontal wire in all. A row carries about 15.8
+  horizontal tracks (6 on M2, 5.6 on M4, 4.2 on M6), so 9 rows of 54 um
+  hold about 7,700 um, of which the steps take under 10%.
+* Cells: a ``BUFx4f_ASAP7_75t_R`` is 0.432 um wide, so the buffers need
+  283 um of row, 5.2 rows under the pins at full fill. At 60% fill, which
+  leaves room for the taps and lets neighbouring buffers stand in different
+  rows, that is 9 rows (2.43 um). The tapcell halo adds 1.08 um and the M6
+  step of ``xp_vport`` 0.034 um.
+
+The cells bind, not the tracks. The buffers are placed by hand beside their
+pins, and a soft placement blockage keeps the global placer out of the strip.
+The repairs' own buffers must be kept out as well, or they land there at
+other x than their pins and their wires run sideways over the partitions.
+With one buffer at each pin, kept from the repairs, the tile's global route
+had no overflow anywhere (run record "Tile floorplan and pins").
+
+Pins
+~~~~
+
+* Links use the middle third of each edge, in mesh order: a bit of the north
+  link's tx sits at the same x as that bit of the south link's rx, and east
+  and west alike in y.
+* On the south edge of the south arm the groups stand west to east: the
+  local port's receive half, the clock, core reset and scan pins (the clock
+  nearest the centre), the south link, centred on the tile's centre line in
+  the room left, and the local port's transmit half. The local port takes
+  every other track of M3 and M5, the controls every other track of M3 and
+  the links every M7 track.
+* On the west edge the APB and wrapper pins take the arm's north end, and the
+  west link the rest of the arm within the middle third, on every other
+  track of M4 and M6.
+* The cluster buses enter and leave over ``u_port_n`` and ``u_port_w`` on
+  M7, clear of the power straps, since over a partition a wire cannot step
+  aside.
+* Pin groups on one edge stand at least 1.2 um apart (two gcells of the
+  global router), whatever their layers, so that no wire of one group climbs
+  among the pins of the next. The floorplan stage fails otherwise.
+
+Bond terminals
+~~~~~~~~~~~~~~
+
+* ``xp_vport`` has its bond pins on M6, right under the top's M7 terminals.
+  Receive bits fill the west half of the window and each transmit bit takes
+  the mirror site about the window's north-south centre line, which is the
+  tile's.
+* The grid is that of ``xp_vport``: column centres at its centre line
+  plus or minus (1.2 + 2.4 k) um, rows likewise about its centre. A pin's
+  row is moved to the nearest M6 track, at most 0.032 um off.
+* Each terminal is an M7 square of 0.416 um (a width of M7's table),
+  centred exactly on its site. It need not stand on an M7 track, since its
+  via to the pin below stands on a track inside it. The floorplan stage
+  checks that every terminal overlaps its pin and that a V6 via on an M7
+  track, with its enclosures, fits inside both.

@@ -83,13 +83,19 @@ proc bond_pins {} {
   return $pins
 }
 
-# Bond window {x0 y0 x1 y1 pitch}: the pins' extent grown by half a pitch, the pitch being the step between columns
+# Bond window {x0 y0 x1 y1 pitch}: the sites of the bond grid, centred on xp_vport. Its pins stand on the sites'
+# centres in x, and each row within half an M6 pitch of them in y, so the counts of columns and rows are rounded.
 proc bond_window {} {
   set xs [lsort -real -unique [lmap pin [bond_pins] {lindex $pin 2}]]
   set ys [lsort -real -unique [lmap pin [bond_pins] {lindex $pin 3}]]
   set pitch [expr {[lindex $xs 1] - [lindex $xs 0]}]
-  list [expr {[lindex $xs 0] - $pitch / 2}] [expr {[lindex $ys 0] - $pitch / 2}] \
-       [expr {[lindex $xs end] + $pitch / 2}] [expr {[lindex $ys end] + $pitch / 2}] $pitch
+  set columns [expr {round(([lindex $xs end] - [lindex $xs 0]) / $pitch) + 1}]
+  set rows [expr {round(([lindex $ys end] - [lindex $ys 0]) / $pitch) + 1}]
+  lassign [box_microns [[lindex [partition_insts xp_vport] 0] getBBox]] x0 y0 x1 y1
+  set centre_x [expr {($x0 + $x1) / 2}]
+  set centre_y [expr {($y0 + $y1) / 2}]
+  list [expr {$centre_x - $columns * $pitch / 2}] [expr {$centre_y - $rows * $pitch / 2}] \
+       [expr {$centre_x + $columns * $pitch / 2}] [expr {$centre_y + $rows * $pitch / 2}] $pitch
 }
 
 # GEOMETRY
@@ -131,6 +137,54 @@ proc region_of {x y} {
 
 proc box_microns {box} {
   list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+# SOUTH EDGE
+# Spans {group {x0 x1}} of the pin groups on the south edge of the south arm, west to east: local receive,
+# controls, the link, local transmit. The local port and the controls take every other track of their layers, and
+# the link is centred on the tile's centre line in what they leave, within the middle third. The north link stands
+# at the same places.
+proc south_edge_spans {side arm_x0 arm_x1} {
+  set low [expr {$arm_x0 + $::pin_edge_margin}]
+  set high [expr {$arm_x1 - $::pin_edge_margin}]
+  set receive_end [expr {$low + [packed_length [port_count loc_rx_*] $::local_layers]}]
+  set controls_low [expr {$receive_end + $::pin_group_clearance}]
+  set controls_end [expr {$controls_low + [packed_length [port_count clk rst_n scan_*] $::control_layers]}]
+  set transmit_low [expr {$high - [packed_length [port_count loc_tx_*] $::local_layers]}]
+  set centre [expr {$side / 2}]
+  set half [expr {min($centre - $controls_end - $::pin_group_clearance,
+    $transmit_low - $::pin_group_clearance - $centre, $side / 6)}]
+  if {$half <= 0} {
+    error [format "south edge: no room for the link between %.2f and %.2f um" $controls_end $transmit_low]
+  }
+  dict create "local receive" [list $low $receive_end] controls [list $controls_low $controls_end] \
+    link [list [expr {$centre - $half}] [expr {$centre + $half}]] "local transmit" [list $transmit_low $high]
+}
+
+proc port_count {args} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $args {
+      if {[string match $pattern [$bterm getName]]} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+# Length of edge that holds a number of pins on every other track of some layers. Four pitches more cover the
+# tracks that the ends of the span cut off.
+proc packed_length {count layer_names} {
+  set density 0.0
+  set widest 0.0
+  foreach layer_name $layer_names {
+    set pitch [microns [[[ord::get_db_tech] findLayer $layer_name] getPitch]]
+    set density [expr {$density + 1.0 / (2 * $pitch)}]
+    set widest [expr {max($widest, $pitch)}]
+  }
+  expr {$count / $density + 4 * $widest}
 }
 
 # M7 STRAPS
@@ -195,3 +249,111 @@ proc repair_tile_hold {} {
   read_sdc $::env(SDC)
   set_dont_touch $cluster_inputs
 }
+
+# PIN CHECKS
+# Group of an edge pin, or nothing for a bond terminal
+proc pin_group {name} {
+  foreach {pattern group} {
+    {^[nesw]_} link
+    {^loc_rx_} "local receive"
+    {^loc_tx_} "local transmit"
+    {^(clk|rst_n|scan_)} controls
+    {^(pclk|presetn|apb_|wrp_)} "APB and wrapper"
+    {^clu_} cluster
+  } {
+    if {[regexp $pattern $name]} {
+      return $group
+    }
+  }
+  return ""
+}
+
+# Edge pins of two groups whose centres stand closer than the clearance, whatever their layers
+proc pin_group_faults {clearance} {
+  set block [ord::get_db_block]
+  lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+  set edges [dict create]
+  foreach bterm [$block getBTerms] {
+    set group [pin_group [$bterm getName]]
+    if {$group eq ""} continue
+    foreach pin [$bterm getBPins] {
+      lassign [box_microns [$pin getBBox]] x0 y0 x1 y1
+      set edge [expr {$y1 >= $die_y1 ? "north" : $y0 <= $die_y0 ? "south" : $x0 <= $die_x0 ? "west" : "east"}]
+      set centre [expr {$edge in {north south} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+      dict lappend edges $edge [list $centre $group [$bterm getName]]
+    }
+  }
+  set faults {}
+  dict for {edge pins} $edges {
+    set previous {}
+    foreach pin [lsort -real -index 0 $pins] {
+      lassign $pin centre group name
+      lassign $previous previous_centre previous_group previous_name
+      if {$previous ne "" && $group ne $previous_group && $centre - $previous_centre < $clearance - 0.0005} {
+        lappend faults [format "%s (%s) and %s (%s) stand %.3f um apart on the %s edge" $previous_name \
+          $previous_group $name $group [expr {$centre - $previous_centre}] $edge]
+      }
+      set previous $pin
+    }
+  }
+  return $faults
+}
+
+# Bond terminals that miss their pin: each must overlap the M6 bond pin of xp_vport on its net, and a V6 via on
+# an M7 track must fit there, its cut inside both shapes, its M6 enclosure in the pin and its M7 one in the
+# terminal.
+proc bond_terminal_faults {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set via [$tech findVia VIA67]
+  lassign [[$block findTrackGrid [$tech findLayer M7]] getGridPatternX 0] track_origin track_count track_step
+  set faults {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match z_* $name]} continue
+    set boxes [concat {*}[lmap pin [$bterm getBPins] {$pin getBoxes}]]
+    if {[llength $boxes] != 1} {
+      lappend faults "$name: [llength $boxes] terminal shapes"
+      continue
+    }
+    set terminal [lindex $boxes 0]
+    set pins [lmap iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne "xp_vport"} continue
+      $iterm getBBox
+    }]
+    if {[llength $pins] != 1} {
+      lappend faults "$name: [llength $pins] bond pins on its net"
+      continue
+    }
+    set pin [lindex $pins 0]
+    set shapes [dict create M6 $pin M7 $terminal]
+    set low [expr {max([$pin xMin], [$terminal xMin])}]
+    set high [expr {min([$pin xMax], [$terminal xMax])}]
+    if {$low >= $high || max([$pin yMin], [$terminal yMin]) >= min([$pin yMax], [$terminal yMax])} {
+      lappend faults "$name: the terminal misses its bond pin"
+      continue
+    }
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set fits 0
+    set x [expr {$track_origin + int(ceil(double($low - $track_origin) / $track_step)) * $track_step}]
+    for {} {$x <= $high && !$fits} {incr x $track_step} {
+      set fits 1
+      foreach box [$via getBoxes] {
+        set layer_name [[$box getTechLayer] getName]
+        set inside [expr {$layer_name eq "V6" ? [dict values $shapes] : [list [dict get $shapes $layer_name]]}]
+        foreach shape $inside {
+          if {$x + [$box xMin] < [$shape xMin] || $x + [$box xMax] > [$shape xMax] ||
+              $y + [$box yMin] < [$shape yMin] || $y + [$box yMax] > [$shape yMax]} {
+            set fits 0
+          }
+        }
+      }
+    }
+    if {!$fits} {
+      lappend faults [format "%s: no V6 via on an M7 track fits the terminal and its pin at y = %.3f um" $name \
+        [microns $y]]
+    }
+  }
+  return $faults
+}
+

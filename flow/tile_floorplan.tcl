@@ -16,10 +16,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # TILE SIZE
-# The vertical arm is xp_vport with a channel on each side. Every signal pin of a planar port faces the
-# horizontal arm, so each side of the centre carries about the pins of two ports. The horizontal arm takes them
-# on a share of the tracks of its horizontal layers. The tile is the square that holds both arms, in whole rows
-# (a row is five sites).
+# The planar ports stand flush in the corners, xp_vport on the tile's north-south centre line and the north strip
+# above it. The side is the least number of whole rows, within the outline goal, at which every partition pin lands
+# on a track, the vertical arm holds xp_vport with a channel on each side, and the centre, from the south ports up
+# to the real south edge of xp_vport, holds the horizontal arm's wires on a share of its horizontal tracks. Each
+# side of the centre carries about the pins of two planar ports.
+set tech [ord::get_db_tech]
 set port [$db findMaster xp_port]
 set port_pins 0
 foreach mterm [$port getMTerms] {
@@ -28,81 +30,138 @@ foreach mterm [$port getMTerms] {
   }
 }
 set tracks_per_micron 0.0
-foreach layer [[ord::get_db_tech] getLayers] {
+foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "HORIZONTAL" && [$layer getRoutingLevel] >= 2 &&
       [$layer getRoutingLevel] <= $top_signal_level} {
     set tracks_per_micron [expr {$tracks_per_micron + 1.0 / [microns [$layer getPitch]]}]
   }
 }
-set horizontal_arm_min [expr {2 * $port_pins / ($tracks_per_micron * $horizontal_track_share)}]
+set centre_min [expr {2 * $port_pins / ($tracks_per_micron * $horizontal_track_share)}]
 set vport [$db findMaster xp_vport]
-set port_width [microns [$port getWidth]]
-set port_height [microns [$port getHeight]]
-set vport_width [microns [$vport getWidth]]
-set vport_height [microns [$vport getHeight]]
+set port_width [$port getWidth]
+set port_height [$port getHeight]
+set vport_width [$vport getWidth]
+set vport_height [$vport getHeight]
 set site [[$db findMaster TAPCELL_ASAP7_75t_R] getSite]
-set site_width [microns [$site getWidth]]
-set row_height [microns [$site getHeight]]
-set vertical_arm [expr {$vport_width + 2 * $partition_gap}]
-set side [expr {max(2 * $port_width + $vertical_arm, 2 * $port_height + $horizontal_arm_min)}]
-set side [expr {ceil($side / $row_height - 1e-6) * $row_height}]
-set vertical_arm [expr {$side - 2 * $port_width}]
-set horizontal_arm [expr {$side - 2 * $port_height}]
-puts [format "tile: %.2f um square; xp_port %.2f x %.2f, xp_vport %.2f x %.2f; vertical arm %.2f, horizontal arm %.2f\
- (%d wires a side need %.2f)" $side $port_width $port_height $vport_width $vport_height $vertical_arm $horizontal_arm \
-  [expr {2 * $port_pins}] $horizontal_arm_min]
+set row [$site getHeight]
 
-initialize_floorplan -site [$site getName] -die_area [list 0 0 $side $side] -core_area [list 0 0 $side $side]
+# Centres of a master's signal pins on a layer, across the layer's pitch
+proc pin_offsets {master layer} {
+  set offsets {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend offsets [expr {(([$box xMin] + [$box xMax]) / 2) % [$layer getPitch]}]
+        }
+      }
+    }
+  }
+  lsort -integer -unique $offsets
+}
+
+# xp_vport's bond pins lie on its own M6 tracks, so it stands on a multiple of their pitch in y.
+set bond_pin_pitch [[$tech findLayer M6] getPitch]
+set north_count [port_count n_*]
+set north_buffer_width [microns [[$db findMaster $north_buffer] getWidth]]
+set halo_y [dbu [lindex $partition_halo 1]]
+set side_limit [dbu [expr {sqrt($die_area_goal)}]]
+set side 0
+set first [expr {2 * $port_width + $vport_width + 2 * [dbu $partition_gap]}]
+for {set candidate [expr {($first + $row - 1) / $row * $row}]} {$candidate <= $side_limit} {incr candidate $row} {
+  if {($candidate - $vport_width) % 2} continue
+  set vport_x [expr {($candidate - $vport_width) / 2}]
+  set on_tracks 1
+  dict for {layer_name patterns} $track_patterns {
+    set layer [$tech findLayer $layer_name]
+    set pitch [$layer getPitch]
+    set offsets {}
+    foreach {master x mirrored} [list $port 0 0 $port [expr {$candidate - $port_width}] 1 $vport $vport_x 0] {
+      foreach offset [pin_offsets $master $layer] {
+        lappend offsets [expr {$mirrored ? ($x + [$master getWidth] - $offset) % $pitch : ($x + $offset) % $pitch}]
+      }
+    }
+    if {[llength [lsort -unique $offsets]] > $patterns} {
+      set on_tracks 0
+    }
+  }
+  if {!$on_tracks} continue
+  set link [dict get [south_edge_spans [microns $candidate] [microns $port_width] \
+    [microns [expr {$candidate - $port_width}]]] link]
+  set link_width [expr {[lindex $link 1] - [lindex $link 0]}]
+  set strip_rows [expr {int(ceil($north_count * $north_buffer_width / ($north_strip_fill * $link_width)))}]
+  set vport_top [expr {$candidate - $strip_rows * $row - $halo_y}]
+  set vport_y [expr {($vport_top - $vport_height) / $bond_pin_pitch * $bond_pin_pitch}]
+  if {[microns [expr {$vport_y - $port_height}]] >= $centre_min} {
+    set side $candidate
+    break
+  }
+}
+if {!$side} {
+  error [format "tile: no side of whole rows up to %.2f um puts every partition pin on a track and leaves the\
+ centre %.2f um" [microns $side_limit] $centre_min]
+}
+
+set lines [list \
+  [format "tile: %.2f um square, %d rows" [microns $side] [expr {$side / $row}]] \
+  [format "xp_port %.3f x %.3f um, xp_vport %.3f x %.3f um at (%.3f, %.3f)" [microns $port_width] \
+    [microns $port_height] [microns $vport_width] [microns $vport_height] [microns $vport_x] [microns $vport_y]] \
+  [format "vertical arm %.3f um, channels beside xp_vport %.3f um" [microns [expr {$side - 2 * $port_width}]] \
+    [microns [expr {$vport_x - $port_width}]]] \
+  [format "horizontal arm %.3f um, centre %.3f um up to xp_vport (%d wires a side need %.2f um)" \
+    [microns [expr {$side - 2 * $port_height}]] [microns [expr {$vport_y - $port_height}]] [expr {2 * $port_pins}] \
+    $centre_min] \
+  [format "north strip %.3f um above xp_vport, %d rows for %d buffers under the links' %.2f to %.2f um" \
+    [microns [expr {$side - $vport_y - $vport_height}]] $strip_rows $north_count {*}$link]]
+file mkdir [file join $results reports]
+set report [open [file join $results reports tile_floorplan.txt] w]
+foreach line $lines {
+  puts $line
+  puts $report $line
+}
+close $report
+
+initialize_floorplan -site [$site getName] -die_area [list 0 0 [microns $side] [microns $side]] \
+  -core_area [list 0 0 [microns $side] [microns $side]]
 source $env(KIT)/openRoad/make_tracks.tcl
 
 # PARTITIONS
-# Planar ports flush with their corners, xp_vport centred in the north arm below a channel along the north edge.
-# A partition's pins lie on its own tracks, which have the tile's offsets, so at R0 they meet the tile's tracks
-# where the origin is a common multiple of the pitches (M3, M5 and M7 in x, M6 in y). Mirrored in x, a track
-# offset o turns into the width less o, and no origin then serves both M3 and M5: the east ports are set back
-# from the edge until their M3 pins are on track, and M5 gets a second pattern of tracks through their M5 pins
-# below.
-set pin_pitch_x [dbu 0.576]
-set pin_pitch_y [dbu 0.064]
-set m3_pitch [dbu 0.036]
-set m3_offset [dbu 0.009]
 foreach inst [partition_insts xp_port] {
   lassign [dict get $quadrants [link_prefix $inst]] east_west north_south orientation
-  if {$east_west eq "west"} {
-    set x 0
-  } else {
-    set edge [expr {[dbu $side] - 2 * $m3_offset}]
-    set x [microns [expr {$edge - ($edge % $m3_pitch) - [dbu $port_width] + 2 * $m3_offset}]]
-  }
+  set x [expr {$east_west eq "west" ? 0 : $side - $port_width}]
   set y [expr {$north_south eq "south" ? 0 : $side - $port_height}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] -orientation $orientation -exact
 }
 foreach inst [partition_insts xp_vport] {
-  set x [microns [expr {round([dbu [expr {($side - $vport_width) / 2}]] / double($pin_pitch_x)) * $pin_pitch_x}]]
-  set y [dbu [expr {$side - $vport_height - $north_channel}]]
-  set y [microns [expr {$y - $y % $pin_pitch_y}]]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list [microns $vport_x] [microns $vport_y]] -orientation R0 \
+    -exact
 }
 
-# MIRRORED M5 PINS
-# The router reaches no pin off the tracks of its layer, so the east ports' M5 pins get tracks of their own.
-set m5 [[ord::get_db_tech] findLayer M5]
-set m5_pitch [$m5 getPitch]
-set m5_grid [$block findTrackGrid $m5]
-lassign [$m5_grid getGridPatternX 0] m5_origin
-set m5_offsets {}
-foreach inst [partition_insts xp_port] {
-  if {[$inst getOrient] ni {MY R180}} continue
-  foreach iterm [$inst getITerms] {
-    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
-    if {[$iterm getSigType] ne "SIGNAL" || [[lindex [$mpin getGeometry] 0] getTechLayer] ne $m5} continue
-    set box [$iterm getBBox]
-    lappend m5_offsets [expr {(([$box xMin] + [$box xMax]) / 2) % $m5_pitch}]
+# SECOND TRACK PATTERNS
+# The router reaches no pin off the tracks of its layer, so the mirrored ports' pins that the kit's tracks miss
+# get a pattern of their own.
+dict for {layer_name patterns} $track_patterns {
+  if {$patterns < 2} continue
+  set layer [$tech findLayer $layer_name]
+  set pitch [$layer getPitch]
+  set grid [$block findTrackGrid $layer]
+  lassign [$grid getGridPatternX 0] x_origin
+  lassign [$grid getGridPatternY 0] y_origin y_count y_step
+  set offsets {}
+  foreach inst [macros] {
+    foreach iterm [$inst getITerms] {
+      set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+      if {[$iterm getSigType] ne "SIGNAL" || [[lindex [$mpin getGeometry] 0] getTechLayer] ne $layer} continue
+      set box [$iterm getBBox]
+      lappend offsets [expr {(([$box xMin] + [$box xMax]) / 2) % $pitch}]
+    }
   }
-}
-foreach offset [lsort -integer -unique $m5_offsets] {
-  if {$offset != $m5_origin % $m5_pitch} {
-    make_tracks M5 -x_offset [microns $offset] -x_pitch [microns $m5_pitch] -y_offset 0.012 -y_pitch 0.048
+  foreach offset [lsort -integer -unique $offsets] {
+    if {$offset != $x_origin % $pitch} {
+      make_tracks $layer_name -x_offset [microns $offset] -x_pitch [microns $pitch] -y_offset [microns $y_origin] \
+        -y_pitch [microns $y_step]
+    }
   }
 }
 
@@ -142,19 +201,13 @@ foreach inst [macros] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x [lindex $partition_halo 0] -halo_width_y [lindex $partition_halo 1]
 
-# NORTH CHANNEL
-# The channel over xp_vport holds wires only: its rows and their taps go.
-set vport_top [microns [[[lindex [partition_insts xp_vport] 0] getBBox] yMax]]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [microns [[$inst getBBox] yMin]] >= $vport_top} {
-    odb::dbInst_destroy $inst
-  }
-}
-foreach row [$block getRows] {
-  if {[microns [[$row getBBox] yMin]] >= $vport_top} {
-    odb::dbRow_destroy $row
-  }
-}
+# NORTH STRIP
+# The strip's rows are kept for the north link's buffers, which are placed by hand beside their pins. A soft
+# blockage keeps the global placer out of them; a hard one fails the placement check, since the taps stand in it.
+set strip_bottom [[[lindex [partition_insts xp_vport] 0] getBBox] yMax]
+set strip_blockage [odb::dbBlockage_create $block [expr {$port_width + [dbu [lindex $partition_halo 0]]}] \
+  $strip_bottom [expr {$side - $port_width - [dbu [lindex $partition_halo 0]]}] $side]
+$strip_blockage setSoft
 
 # PINS
 source [file join [file dirname [info script]] tile_pins.tcl]

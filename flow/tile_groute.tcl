@@ -13,11 +13,13 @@ file delete -force $congestion
 global_route -allow_congestion -congestion_report_file $congestion -verbose
 
 # REGIONS
+# The north arm is counted in two parts: over xp_vport, and the strip above it.
 lassign [dict get [tile_regions] centre] x0 y0 x1 y1
+set strip_bottom [microns [[[lindex [partition_insts xp_vport] 0] getBBox] yMax]]
 
 # OVERFLOW BY REGION
 # The router's report has one marker for each gcell edge short of tracks. Without overflow it writes none.
-set overflow [dict create centre 0 north 0 east 0 south 0 west 0 partitions 0]
+set overflow [dict create centre 0 north 0 strip 0 east 0 south 0 west 0 partitions 0]
 if {![file exists $congestion]} {
   close [open $congestion w]
 }
@@ -26,7 +28,12 @@ set excess 0
 while {[gets $markers line] >= 0} {
   regexp {congestion:(\d+)} $line -> excess
   if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> bx0 by0 bx1 by1]} {
-    dict incr overflow [region_of [expr {($bx0 + $bx1) / 2}] [expr {($by0 + $by1) / 2}]] $excess
+    set y [expr {($by0 + $by1) / 2}]
+    set region [region_of [expr {($bx0 + $bx1) / 2}] $y]
+    if {$region eq "north" && $y > $strip_bottom} {
+      set region strip
+    }
+    dict incr overflow $region $excess
   }
 }
 close $markers

@@ -14,21 +14,32 @@ set quadrants {
 # tile used 53% of them across the west side of the centre, with no overflow.
 set horizontal_track_share 0.55
 set top_signal_level 7                   ;# M7
-set partition_gap 1.08                   ;# plain channel on each side of xp_vport
-set north_channel 2.16                   ;# over xp_vport, where the north link's pins fan out to free M7 columns
+set partition_gap 1.08                   ;# least plain channel on each side of xp_vport
 set partition_halo {1.08 1.08}
+set die_area_goal 69000.0                ;# um2, the specification's outline goal
+# A layer may carry a second pattern of tracks through the mirrored ports' pins. No flush placement puts their
+# M3 and M5 pins on the kit's tracks at once, and only M5 has been routed with two patterns.
+set track_patterns {M3 1 M5 2}
+# The north strip holds a buffer beside each north link pin. The buffers take this share of the rows under the
+# link's pins, which leaves the rest to the taps and to the via stacks.
+set north_buffer BUFx4f_ASAP7_75t_R
+set north_strip_fill 0.6
 
 # PINS
-# Edge pins take every other track of their layer, except on M7 over a partition, where the pins need every free
-# track. There they keep clear of the power straps and of the bond terminal columns.
+# Edge pins take every other track of their layer, except on M7, where the north and south links and the cluster
+# buses need every free track. Over a partition the cluster buses keep clear of the power straps. Pin groups on
+# one edge stand apart by two gcells of the global router, so that no wire of one group has to climb among the
+# pins of the next.
 set link_layers_vertical {M7}
 set link_layers_horizontal {M4 M6}
-set local_layers {M5}
+set local_layers {M3 M5}
 set control_layers {M3}
-set apb_layers {M2}
+set apb_layers {M4 M6}
 set bond_layer M7
 set bond_pin_size 0.416                ;# a width of M7's table, under the plan's 0.5 um
+set bond_pitch 2.4
 set pin_edge_margin 2.0
+set pin_group_clearance 1.2
 set strap_pin_clearance 0.6             ;# a little over the global router's gcell
 
 # POWER GRID
