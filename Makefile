@@ -128,9 +128,9 @@ $(eval $(call stage_rule,xp_top,tile_floorplan,synth,flow/tile.tcl flow/tile_pin
 $(eval $(call stage_rule,xp_top,tile_pdn,tile_floorplan,flow/tile.tcl $(TILE_VIEWS)))
 $(eval $(call stage_rule,xp_top,tile_place,tile_pdn,flow/tile.tcl flow/tile_scan.tcl $(TILE_SETTINGS) $(TILE_VIEWS)))
 $(eval $(call stage_rule,xp_top,tile_groute,tile_place,flow/tile.tcl $(TILE_VIEWS)))
-$(eval $(call stage_rule,xp_top,tile_cts,tile_place,flow/tile.tcl flow/figures.tcl $(TILE_SETTINGS) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
+$(eval $(call stage_rule,xp_top,tile_cts,tile_place,flow/tile.tcl flow/tile_feeds.tcl flow/figures.tcl $(TILE_SETTINGS) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
 $(eval $(call stage_rule,xp_top,tile_route,tile_cts,flow/tile.tcl flow/figures.tcl $(TILE_SETTINGS) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
-$(eval $(call stage_rule,xp_top,tile_eco,tile_route,flow/tile.tcl flow/figures.tcl $(TILE_SETTINGS) $(ROUTED_REPAIR) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
+$(eval $(call stage_rule,xp_top,tile_eco,tile_route,flow/tile.tcl flow/tile_feeds.tcl flow/figures.tcl $(TILE_SETTINGS) $(ROUTED_REPAIR) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
 xp_top-tile_floorplan: $(foreach part,$(BOXES.xp_top),xp_top-abstract-$(part))
 
 # Pictures of the placed tile and of its global route overflow, and the feed points for the IR check

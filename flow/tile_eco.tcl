@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] tile.tcl]
+source [file join [file dirname [info script]] tile_feeds.tcl]
 
 # ECO ON THE ROUTED TILE
 # The routed tile's last setup misses are link flits between the tile's edge and a partition's pins, where the
@@ -39,6 +40,55 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# CLOCK FEEDS ON EXTRACTED PARASITICS
+# Neither placement estimates nor global routes predict the routed feeds to the partitions: flat timing of the
+# routed tile had the partitions' registers 24 to 39 ps before the top's, where the global routes had read 0 to
+# 35 ps. The feeds are balanced once more on the extraction, and the new delay buffers are placed and routed
+# while every other cell and wire stays.
+set tree_buffer BUFx12f_ASAP7_75t_SL
+global_route -start_incremental
+set feed_lines [balance_feeds ss {} 4.0]
+set feed_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend feed_buffers $inst
+  }
+}
+if {[llength $feed_buffers]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $feed_buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach buffer $feed_buffers {
+    foreach iterm [$buffer getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+global_route -end_incremental
+if {[llength $feed_buffers]} {
+  set_thread_count 3
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set_thread_count $env(THREADS)
+}
+extract_parasitics -for_timing -ext_model_file $env(KIT)/rcx_patterns.rules
+foreach line $feed_lines {
+  puts "clock feeds: $line"
+  lappend eco_lines "clock feeds on extracted parasitics: $line"
+}
+lappend eco_lines [eco_slacks "after the clock feeds"]
+
 set eco_route_layers {M2 M7}
 set eco_setup_margin 5
 set eco_hold_margin 0
