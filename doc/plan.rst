@@ -380,6 +380,51 @@ control            effect
 With ``wrp_intest`` and ``wrp_extest`` low the boundary cells pass the
 functional signals, and the bond hop stays one cycle from flop to flop.
 
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` is held by case analysis in both modes, so it is timed for slew
+and capacitance only and needs no exception. The repairs see no slew on a
+held net, so the top builds its distribution as a tree of its own once the
+chains are stitched. The tree runs from the port buffer of ``scan_en`` to the
+8,000 SE pins of the top's scan flops and to the five partitions'
+``scan_en`` pins, and the repairs keep its buffers and nets as built.
+
+* The SE pins are cut in two at the median along the longer side of their
+  box, and each part is cut again until it holds at most N = 32 pins. This
+  gives clusters of equal count whose size follows the density of the flops.
+  Each cluster gets a leaf buffer at its centre.
+* A partition's ``scan_en`` pin loads 26.2 fF (``xp_port``) or 19.7 fF
+  (``xp_vport``) in its slow view, as much as a whole cluster, so each gets a
+  leaf of its own beside the pin. The pins of ``u_port_n``, ``u_port_e`` and
+  ``u_port_s`` stand away from the top's flops, so the branches that reach
+  their leaves are the longest nets of their level.
+* The levels above group the buffers below them in the same way. They share
+  one fanout, the smallest that reaches a single root in as many levels as
+  a fanout of 8 needs. The 255 leaves give three levels of fanout 7, with
+  37, 6 and 1 buffers.
+
+Every pin of the tree should stay under 125 ps in the placement estimate at
+SS, which is half of the 250 ps that the tile's repairs hold every pin to.
+The other half is left for the routed wires. A leaf's own slew is kept under
+100 ps, because its wires are short. Above the leaves it is kept under 80 ps,
+because those nets cross clusters and their wire adds 10 to 50 ps at the far
+end. The slews below are from the kit's RVT tables at SS.
+
+==============  =====  ========  ==================================  ====================================
+level           count  cell      worst load                          choice
+==============  =====  ========  ==================================  ====================================
+leaf            250    BUFx8     32 x 1.02 fF of SE pins and up to   94 ps at 46 fF, where BUFx6f gives
+                                 12 fF of wire, 45 fF                116 ps
+partition leaf  5      BUFx6f    one ``scan_en`` pin, up to 26 fF    67 ps, where BUFx5 gives 83 ps
+branch          43     BUFx6f    7 buffer inputs and their wire,     78 ps at 30 fF, where BUFx5 gives
+                                 30 fF                               94 ps
+root            1      BUFx16f   6 buffer inputs and about 46 fF     61 ps at 53 fF. The wire adds about
+                                 of wire across the top's logic,     50 ps at loads 100 um away, which
+                                 53 fF                               would take BUFx12f (75 ps) to the
+                                                                     125 ps aim
+==============  =====  ========  ==================================  ====================================
+
 Levels
 ------
 

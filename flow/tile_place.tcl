@@ -82,6 +82,7 @@ global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] tile_scan.tcl]
+source [file join [file dirname [info script]] tile_scan_enable.tcl]
 
 # NORTH LINK BUFFERS
 # The north link's pins lie over xp_vport, where no cell can stand, and the repairs put the first buffer of a
