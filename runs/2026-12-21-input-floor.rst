@@ -22,14 +22,14 @@ repair covers both modes. The floor is physical and does not depend on the
 mode, so it now holds in both; the partitions' limits list these pins
 ahead of the shift entry with a 45 ps first value.
 
-========================  ===============  ===============  ===============
+========================  ===============  ================  ===============
 run                       ``xp_port`` WNS  ``xp_vport`` WNS  hold at FF
-========================  ===============  ===============  ===============
-0 ps floor (sign-off)     -79.7 ps         -67.6 ps         +7.6, +7.2 ps
-45 ps, functional only    -51.5 ps         -62.8 ps         +8.3, +7.7 ps
-45 ps, both modes         -21.0 ps         -13.2 ps         +5.1, +5.3 ps
-45 ps, both (sign-off)    -16.1 ps         -6.5 ps          +4.0, +6.0 ps
-========================  ===============  ===============  ===============
+========================  ===============  ================  ===============
+0 ps floor (sign-off)     -79.7 ps         -67.6 ps          +7.6, +7.2 ps
+45 ps, functional only    -51.5 ps         -62.8 ps          +8.3, +7.7 ps
+45 ps, both modes         -21.0 ps         -13.2 ps          +5.1, +5.3 ps
+45 ps, both (sign-off)    -16.1 ps         -6.5 ps           +4.0, +6.0 ps
+========================  ===============  ================  ===============
 
 The runs used ``make BUILD=build/next`` so that the tile's views stayed in
 place. The tile has not been rebuilt on these partitions, and flat timing

@@ -15,15 +15,15 @@ changes to its flow came first:
 
 Three variants were run side by side from the same placement flow, with the slew limit in all of them:
 
-======  =============================================  ==================  ==================  ================
-run     change                                         after repair (GR)   router markers      stopped at
-======  =============================================  ==================  ==================  ================
+======  =============================================  ==================  ===================  ================
+run     change                                         after repair (GR)   router markers       stopped at
+======  =============================================  ==================  ===================  ================
 A       none                                           -127.7 ps           8,570 (iteration 7)  stopped
 B       every north link bit buffered below            -158.1 ps           8,694 (iteration 7)  stopped
         ``xp_vport`` (654 buffers in 6 rows)
 C       a whole global route after the repair, in      -104.6 ps           657 at the end       finished
         place of the incremental one's end
-======  =============================================  ==================  ==================  ================
+======  =============================================  ==================  ===================  ================
 
 The incremental route that ends the repair left 16,617 tracks of overflow, which its own passes brought down to
 15,734 tracks over 115% of what detailed routing can fill. A whole route of the repaired netlist gave back the
