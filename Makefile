@@ -319,13 +319,12 @@ cell-counts:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/cell_counts.py --build $(BUILD) > $(CHECKS)/cell_counts.txt && cat $(CHECKS)/cell_counts.txt
 
-# SIGN-OFF AND HAND-OFF
+# SIGN-OFF
 # make signoff rebuilds every level to GDS, runs the sign-off command at each level, partitions first, and then the
 # project's own checks. A failing level does not stop the others; the target fails if any of them failed.
 ALL_LEVELS := $(LEVELS) xp_top
-HANDOFF := $(BUILD)/handoff
 
-.PHONY: signoff handoff
+.PHONY: signoff
 signoff: $(ALL_LEVELS)
 	@failed=""; \
 	for level in $(ALL_LEVELS); do \
@@ -334,28 +333,78 @@ signoff: $(ALL_LEVELS)
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi
 
-# The views that chip integration takes: GDS, LEF and Liberty of the partitions, the netlist, the parasitics that
-# flat timing extracted, and the constraints of both modes with the files that they source.
-handoff: $(ALL_LEVELS)
-	@$(MAKE) --no-print-directory flat-timing || true
+# HAND-OFF
+# Chip integration takes every level's GDS, LEF, Liberty at three corners, netlist, parasitics and the constraints of
+# both modes. The kit's extraction has one set of rules, so one SPEF serves every corner.
+HANDOFF := $(BUILD)/handoff
+CORNERS := slow typical fast
+part_views = $(foreach part,$(BOXES.xp_top),$(BUILD)/$(part)/$(part)_$(1).lib)
+
+# The tile's timing views read the partitions' final views of the same corner, one corner per session. The slow
+# session also writes the tile's LEF abstract.
+define tile_view_rule
+.PHONY: xp_top-view-$(1)
+xp_top-view-$(1): xp_top-gds $(foreach part,$(BOXES.xp_top),$(part)-view-$(1))
+	@$(STAMP) $(BUILD)/xp_top/view_$(1).stamp --in $(BUILD)/xp_top/final.odb $(call sdc_inputs,xp_top) flow/common.tcl \
+	  flow/xp_top.tcl flow/tile_views.tcl $(call part_views,$(1)) \
+	  --out $(BUILD)/xp_top/xp_top_$(1).lib $(if $(filter slow,$(1)),$(BUILD)/xp_top/xp_top.lef) -- \
+	  $(call layout_env,xp_top) CORNER=$(1) LIBS="$(LIBS.$(1))" PART_VIEWS="$(call part_views,$(1))" \
+	  $(LAYOUT) -log $(BUILD)/xp_top/logs/view_$(1).log flow/tile_views.tcl
+endef
+
+# Extraction of a level's final database. A short or an open fails it, and no SPEF is left.
+define extract_rule
+.PHONY: $(1)-extract
+$(1)-extract: $(1)-gds
+	@$(STAMP) $(BUILD)/$(1)/extract.stamp --in $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v flow/extract.tcl \
+	  --out $(BUILD)/$(1)/final.spef -- \
+	  env LEVEL=$(1) RESULTS=$(BUILD)/$(1) THREADS=$(THREADS) KIT=$(KIT) \
+	  $(LAYOUT) -log $(BUILD)/$(1)/logs/extract.log flow/extract.tcl
+endef
+
+$(foreach corner,$(CORNERS),$(eval $(call tile_view_rule,$(corner))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call extract_rule,$(level))))
+
+# Each view is named with the stamp of the step that wrote it, and the collection checks it against the database
+# that the GDS came from.
+handoff_views = --gds $(BUILD)/$(1)/final.gds=$(BUILD)/$(1)/gds.stamp \
+  --view $(BUILD)/$(1)/$(1).lef=$(BUILD)/$(1)/view_slow.stamp \
+  $(foreach corner,$(CORNERS),--view $(BUILD)/$(1)/$(1)_$(corner).lib=$(BUILD)/$(1)/view_$(corner).stamp) \
+  --view $(BUILD)/$(1)/final.v=$(BUILD)/$(1)/gds.stamp --view $(BUILD)/$(1)/final.spef=$(BUILD)/$(1)/extract.stamp \
+  --sdc constraints/$(1)_func.sdc --sdc constraints/$(1)_shift.sdc
+
+.PHONY: handoff handoff-views handoff-check
+handoff-views: $(foreach level,$(ALL_LEVELS),$(level)-extract $(foreach corner,$(CORNERS),$(level)-view-$(corner)))
+
+# A level whose views could not all be made is still collected, so that its folder and manifest show what is missing.
+handoff:
 	@status=0; \
-	for level in $(ALL_LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  for file in $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(FLAT)/$$level.spef \
-	      $$(ls $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib 2>/dev/null) \
-	      constraints/$${level}_*.sdc; do \
-	    cp $$file $(HANDOFF)/$$level/ || status=1; \
-	  done; \
-	done; \
-	for level in $(LEVELS); do \
-	  cp constraints/xp_partition.sdc $(HANDOFF)/$$level/ || status=1; \
-	done; \
-	for level in $(LEVELS); do \
-	  for view in $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib; do \
-	    [ -f $(HANDOFF)/$$level/$$view ] || { echo "handoff: $$level has no $$view"; status=1; }; \
-	  done; \
-	done; \
+	$(MAKE) --no-print-directory -k handoff-views || status=1; \
+	$(foreach level,$(ALL_LEVELS),python3 scripts/handoff.py collect $(level) --build $(BUILD) --out $(HANDOFF)/$(level) \
+	  $(call handoff_views,$(level)) || status=1; ) \
 	exit $$status
+
+# The hand-off folders against their manifests, without building anything
+handoff-check:
+	@status=0; \
+	for level in $(ALL_LEVELS); do python3 scripts/handoff.py check $(HANDOFF)/$$level || status=1; done; \
+	exit $$status
+
+# The tile's slow and fast views against flat timing at the tile's ports. Each level is extracted as flat timing
+# extracts it, so a fault of the layout leaves approximate parasitics and the comparison is no pass.
+MODEL_CHECK := $(CHECKS)/model
+.PHONY: tile-model-check
+tile-model-check: xp_top-view-slow xp_top-view-fast
+	@mkdir -p $(MODEL_CHECK); \
+	for level in $(ALL_LEVELS); do \
+	  env LEVEL=$$level THREADS=$(THREADS) KIT=$(KIT) DATABASE=$(BUILD)/$$level/final.odb OUT=$(MODEL_CHECK)/$$level.spef \
+	    ROUTED=1 $(LAYOUT) -log $(MODEL_CHECK)/$$level.log flow/flat_parasitics.tcl > /dev/null \
+	    || { tail -3 $(MODEL_CHECK)/$$level.log; exit 1; }; \
+	done; \
+	python3 scripts/tile_model_check.py --layout "$(LAYOUT)" --flat $(MODEL_CHECK) --netlist $(BUILD)/xp_top/final.v \
+	  --model slow $(BUILD)/xp_top/xp_top_slow.lib --model fast $(BUILD)/xp_top/xp_top_fast.lib \
+	  --libs-ss "$(LIBS_SS)" --libs-ff "$(LIBS_FF)" --sdc constraints/xp_top_func.sdc --work $(MODEL_CHECK) \
+	  --threads $(THREADS)
 
 # README PICTURE
 # The routed pictures of every level, copied from their picture stages so that the README can show them.
