@@ -143,6 +143,17 @@ xp_top-tile: xp_top-tile_groute
 	  --report $(BUILD)/xp_top/reports/tile_groute.congestion.rpt --out $(BUILD)/xp_top/tile_congestion.png
 	python3 scripts/power_sources.py $(BUILD)/xp_top/tile_pdn.def > $(BUILD)/xp_top/reports/power_sources.toml
 
+# M7 over the bond window at global route, and the worst drop of each rail with the top's and a partition's added,
+# from the sign-off runs' IR outputs
+SIGNOFF_RUNS ?= build/signoff
+.PHONY: xp_top-window ir-combined
+xp_top-window: xp_top-tile_groute
+	@$(call layout_env,xp_top) $(LAYOUT) -log $(BUILD)/xp_top/logs/window_usage.log flow/window_usage.tcl
+ir-combined:
+	python3 scripts/ir_combined.py --top $(SIGNOFF_RUNS)/xp_top --def $(BUILD)/xp_top/final.def \
+	  --partition xp_port=$(SIGNOFF_RUNS)/xp_port --partition xp_vport=$(SIGNOFF_RUNS)/xp_vport \
+	  --lef $(BUILD)/xp_port/xp_port.lef $(BUILD)/xp_vport/xp_vport.lef --out $(SIGNOFF_RUNS)/ir_combined.txt
+
 # Routed tile: its GDS with the partitions' own, and a picture of its wiring
 .PHONY: xp_top-gds xp_top-picture xp_top
 xp_top-gds: xp_top-tile_eco

@@ -616,3 +616,104 @@ Bond terminals
   via to the pin below stands on a track inside it. The floorplan stage
   checks that every terminal overlaps its pin and that a V6 via on an M7
   track, with its enclosures, fits inside both.
+
+Power
+-----
+
+Every level has VDD and VSS. The partitions end their grids in M6 straps,
+which are their supply pins, and each partition is signed off on its own
+drop with ideal supplies at those pins. The top carries M1 and M2 rails,
+M5 and M6 straps over the arms, M7 strap pairs that take the partitions'
+M6 straps up, and an M8 and M9 mesh of 1.6 um straps at a 20 um pitch per
+rail.
+
+Bond window
+~~~~~~~~~~~
+
+The mesh crosses the bond window in the gaps between the terminal rows
+(M8) and columns (M9), the window's two edges counting as gaps. Every gap
+holds a VSS and a VDD strap, so that each terminal keeps an opening on M8
+and M9. The stack from a terminal to the bond surface belongs to die
+integration and is not drawn, so no bond net rises above M7.
+
+* The window's M8 straps run east and west to the nearest M9 pair of the
+  mesh, and its M9 straps north and south to the nearest M8 pair. The
+  mesh keeps M8 off the band of the window's rows and M9 off the band of
+  its columns, so the two grids meet only across layers.
+* Each column gap has two M7 tracks of 0.032 um, VDD beside the west
+  terminal column and VSS beside the east one, 0.416 um from the column's
+  centre line. They carry the via stacks from the M8 straps down to the
+  M6 straps of ``xp_vport``, and the north link keeps the tracks between
+  them in one block.
+* The M7 pairs of the mesh that land on the ends of ``xp_vport`` are
+  placed from its outline with a margin of 1.2 um, so that both straps of
+  each pair lie on the partition's M6 pins. Each partition must reach the
+  top through as many vias on VDD as on VSS, which the power grid stage
+  checks.
+
+Feed points
+~~~~~~~~~~~
+
+The IR check is fed where the die's supply bond pads will be. Outside the
+window there is one feed point per rail every 20 um in both directions on
+the M9 straps, written from the built grid by ``scripts/power_sources.py``
+into the tile's sign-off configuration. The reference test vehicle has a
+power bond pad about every 7 um, so this is the sparser case.
+
+Inside the window, the sites that the 654 bond nets leave free (22 of 676)
+are supply terminals. A free site must mirror a free site about the
+window's north-south centre line, and the pairs take VDD and VSS in turn,
+so that the flipped partner die lands supply on the same supply. Each
+supply terminal is an M7 pin of 0.416 um at the exact site, joined by an
+M8 patch to its rail's strap in the nearer row gap, and each is a feed
+point of its rail.
+
+Budget
+~~~~~~
+
+The static drop limit is 2.5% per rail. It is shared as 1.0% inside each
+partition and 1.5% in the top, and each level meets its share in its own
+run. ``scripts/ir_combined.py`` adds the top's drop at a partition's pins
+to the partition's own drop at the same place and records the worst sum of
+each rail against 2.5%.
+
+The window's straps are sized at the slow corner's 0.63 V, which gives
+the larger current and the smaller allowance (1.5% is 9.45 mV). M8 and M9
+are taken at 0.4 ohm/sq, as the sign-off extraction gives them, and the
+via cuts at the kit's 8.2 ohm (V6, V7) and 6.3 ohm (V8).
+
+=============================  ==========================================  ==============
+item                           derivation                                  value
+=============================  ==========================================  ==============
+opening over a terminal        0.416 um terminal and 0.08 um on each side  0.576 um
+band for a strap pair          2.4 - 0.576                                 1.824 um
+strap width                    two straps 0.5 um apart (the spacing of     0.64 um
+                               straps over 0.5 um along a run of 1.8 um
+                               or more) in 1.824 um gives at most
+                               0.662, taken on the 0.08 um grid
+opening as drawn               2.4 - 2 x 0.64 - 0.5                        0.62 um
+mesh resistance per rail       0.4 ohm/sq x 2.4 / 0.64 on each layer,      1.5 ohm/sq
+                               one layer for each direction
+current of ``xp_vport``        54 mW at 0.63 V, per rail                   85.7 mA
+current density                85.7 mA over 94.0 x 92.1 um                 9.9 uA/um2
+window current                 9.9 uA/um2 over 62.4 x 62.4 um              38.6 mA
+window drop, fed at its edge   0.0737 x 38.6 mA x 1.5 ohm (uniform load    4.3 mV (0.68%)
+                               on a square held at its edges)
+via stack                      V6 of 3 cuts and V7 of 8 cuts (3.8 ohm),    about 10 ohm
+                               and 0.5 um of 0.032 um M7 between them
+                               (6.3 ohm)
+stacks per rail                27 column gaps x 13 M6 straps of the rail   351
+                               in the window
+drop in a stack                38.6 mA / 351 x 10 ohm                      1.1 mV (0.17%)
+=============================  ==========================================  ==============
+
+Fed only at its edge, the window drops 0.86% (5.4 mV) with its stacks,
+against the top's 1.5%. The supply terminals feed it from inside too, and
+with M6 pairs in every row gap of ``xp_vport`` the stacks double and their
+drop halves. What is left of the share is for the mesh between its feed
+points, where it is widest over the partitions. The M7 tracks have the
+layer's least width, so that each takes only one track of the north link.
+
+Sign-off's run of the top draws each partition's current from the middle
+of its M6 pins rather than from its whole area, so that its drop at a
+partition's centre line is higher than these estimates.

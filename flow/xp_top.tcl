@@ -44,17 +44,28 @@ set strap_pin_clearance 0.6             ;# a little over the global router's gce
 
 # POWER GRID
 # M7 straps stay off the middle third of xp_vport, which the north link needs whole. There the partition is
-# joined at its two ends, and elsewhere the pairs keep their pitch. M8 and M9 form the mesh, and none of the
-# three crosses the bond window.
+# joined at its two ends, and elsewhere the pairs keep their pitch. M8 and M9 form the mesh. The end pairs stand
+# 1.2 um inside xp_vport's outline: at 0.6 um the west pair's VSS strap missed the partition's M6 pins, and VSS
+# was fed from the east end alone.
 set rail_width 0.018
 set m5_strap {0.12 0.072 10.8}
 set m6_strap {0.288 0.096 10.8}
 set m7_strap_width 0.544
 set m7_strap_spacing 1.2
 set m7_strap_pitch 19.2
-set m7_end_margin 0.6
+set m7_end_margin 1.2
 set m8_strap {1.6 1.0 20.0}
 set m9_strap {1.6 1.0 20.0}
+set wide_strap_spacing 1.0              ;# beside a strap of 1 um or more over a run of 1.8 um
+
+# Over the bond window M8 and M9 carry a VDD and VSS strap in every gap between terminal rows and columns, and
+# two M7 tracks in each column gap drop to xp_vport's M6 straps. pdngen cut a track 0.32 um from a terminal's
+# centre line into pieces, so the tracks stand a terminal's width off.
+set window_strap_width 0.64
+set window_strap_spacing 0.5            ;# between straps of 0.5 um or more over a run of 1.8 um
+set opening_clearance 0.08              ;# on M8 and M9 round each terminal, for the stack to the bond surface
+set window_track_width 0.032
+set window_track_clearance 0.416        ;# from a terminal column's centre line to its track
 
 # PLACEMENT
 set place_density 0.45
