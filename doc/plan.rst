@@ -488,29 +488,20 @@ below are those of the floorplan stage of 2026-12-21 in ``build/next``
 
 =============================  ======================================  ===================
 item                           derivation                              size
-=============================  ======================================  ===================
-``xp_port``                    synthesized area and macros at 54%      80.892 x 88.020 um
-``xp_vport``                   synthesized area and macros at 52%      94.014 x 92.070 um
-vertical arm                   side less two ``xp_port`` widths,       99.846 um
-                               ``xp_vport`` centred with 2.916 um
-                               on each side
-centre                         2 x 1,353 ``xp_port`` pins on 55% of    77.996 um
-                               the 64.2 horizontal tracks per um       (76.59 needed)
-                               (M2, M4, M6), from the south ports up
-                               to the south edge of ``xp_vport``
-horizontal arm                 side less two ``xp_port`` heights       85.590 um
-north strip                    9 rows for 654 buffers, the 1.08 um     3.544 um
-                               halo, and the M6 step of ``xp_vport``
-tile                           least whole rows that meet all of the   261.630 um
-                               above and put every partition pin on a  (969 rows)
-                               track, at most 262.68 um
-bond window                    26 x 26 sites at 2.4 um                 62.4 um
-=============================  ======================================  ===================
+=============================  ======================================  ============
+Placement adds taps and repair buffers to ``xp_vport``, 4.6% over its
+synthesized cells with their scan twins (3,255.3 against 3,112.2 um2 on the
+frozen netlist), so its outline is sized on the synthesized area times
+1.046. In ``xp_port`` the repair takes back about as much as the taps and
+buffers add (2,476.5 against 2,472.7 um2), and the synthesized area serves.
 
-The tile covers 68,450 um2 against the outline goal of 69,000 um2.
-``xp_vport`` (166.016 to 258.086 um) reaches 7.6 um below the top of the
-horizontal arm (173.610 um), so the centre's east-west tracks are counted
-from the partition's real south edge.
+The width of ``xp_vport`` is fixed at 1,717 sites (94.878 um with its
+margins). The tile's side must put every pin of all four ``xp_port``
+placements on a track and ``xp_vport`` exactly on the tile's centre line,
+and only a few partition widths find such a side under the outline goal.
+At that width a 52.0% outline is 93.96 um tall and would take 0.5 um more
+of the centre than its east-west wires can spare, so ``xp_vport`` is sized
+at 52.5% (93.15 um), inside the target's one point.
 
 * ``u_port_n`` is placed north-west at R0, ``u_port_e`` north-east at MY,
   ``u_port_s`` south-east at R180 and ``u_port_w`` south-west at MX. All
@@ -682,7 +673,8 @@ the larger current and the smaller allowance (1.5% is 9.45 mV). M8 and M9
 are taken at 0.4 ohm/sq, as the sign-off extraction gives them, and the
 via cuts at the kit's 8.2 ohm (V6, V7) and 6.3 ohm (V8).
 
-=============================  ==========================================  ==============
+=============================  ==========================================  =======
+
 item                           derivation                                  value
 =============================  ==========================================  ==============
 opening over a terminal        0.416 um terminal and 0.08 um on each side  0.576 um
@@ -717,3 +709,51 @@ layer's least width, so that each takes only one track of the north link.
 Sign-off's run of the top draws each partition's current from the middle
 of its M6 pins rather than from its whole area, so that its drop at a
 partition's centre line is higher than these estimates.
+=======
+Bond sites
+~~~~~~~~~~
+
+Sites are counted in rows and columns from 0 to 25, starting at the
+south-west site. Column ``c`` of ``xp_vport`` is centred exactly
+``(c - 12.5) x 2.4`` um from the partition's own vertical centre line, so
+the first column lies 30.0 um west of it. A tile that centres ``xp_vport``
+on its north-south centre line therefore has every bond pin under a
+terminal site. The rows are centred on the horizontal centre line in the
+same way, but M6 takes wires only on its tracks, and 2.4 um is 37.5 of its
+0.064 um pitches. Each row of pins moves to the nearest track, which is at
+most 32 nm away (22 nm in the 95.5 x 93.4 um outline).
+
+Receive bits fill the west half (columns 0 to 12) row by row from the
+south-west site, bit by bit over ``z_rx_flit``, ``z_rx_vc``, ``z_rx_valid``
+and ``z_rx_credit``. Each transmit bit takes the mirror site, column
+``25 - c`` of the same row. The 654 bond nets leave 22 sites free, and
+``xp_vport`` puts no pin there. The tile puts its supply terminals on them,
+each mirror pair on one rail, so that the flipped partner die lands supply
+on the same supply:
+
+=====  ==========  ======
+row    columns     rail
+=====  ==========  ======
+2      5 and 20    VSS
+2      9 and 16    VDD
+9      1 and 24    VSS
+9      5 and 20    VDD
+9      9 and 16    VSS
+16     1 and 24    VDD
+16     5 and 20    VSS
+16     9 and 16    VDD
+23     1 and 24    VSS
+23     5 and 20    VDD
+23     9 and 16    VSS
+=====  ==========  ======
+
+Each site's nearest neighbour on its rail is 16.8 to 19.3 um away. The
+sites form a lattice of 4 rows by 6 columns with the rails alternating, and
+one corner pair of it (row 2, columns 1 and 24, nearest the feed points
+outside the window) holds bond pins, since only 11 pairs are free. This
+leaves 10 VDD and 12 VSS terminals.
+
+``xp_vport``'s M6 straps come as a VSS and VDD pair, 0.288 um wide and
+0.096 um apart, centred on every grid line between two rows of sites and
+repeated at 2.4 um over the whole partition. VSS is the lower strap of each
+pair.

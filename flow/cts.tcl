@@ -10,8 +10,17 @@ set_wire_rc -clock -layer M5
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, so that the next level sees one known pin load and drive.
 # They are kept from the repairs, which would otherwise fold some into the logic or turn them into delay cells.
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_SL
+# Input buffers are BUFx4f. In xp_port legalizing sets one in five of them over 10 um from its pin, and the
+# crossbar inputs cross the 40 um from their pins to the output registers beside the link pins.
+buffer_ports -inputs -buffer_cell BUFx4f_ASAP7_75t_SL
+buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_SL
 set_dont_touch [get_cells -quiet {input* output*}]
+# A bond pin meets its port buffer alone, so the hold repairs buffer the bond inputs behind it.
+foreach bterm [$block getBTerms] {
+  if {[string match z_* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 detailed_placement
 
 # MACRO CLOCK PINS
@@ -97,6 +106,56 @@ foreach inst [macros] {
   puts "macro [$inst getName]: clock from [$leaf_input getName] through [$buffer getName]"
   incr index
 }
+
+# GRANT REGISTERS ON A LATE LEAF
+# An input budget launches at the reference register's late clock and is captured at the early clock, with no
+# common path credited, so a register at the mean arrival loses 22 to 24 ps at SS. The registers behind sa_grant
+# get one buffer after their leaf to make that up. Their own paths are internal and had 70 ps or more to spare.
+set grant_registers {}
+set visited {}
+set nets [list [[$block findBTerm sa_grant] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $visited [$inst getName]]} {
+      continue
+    }
+    dict set visited [$inst getName] 1
+    if {[[$inst getMaster] isSequential]} {
+      lappend grant_registers $inst
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+set grant_leaf [[[lindex $grant_registers 0] findITerm CLK] getNet]
+set late_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clkbuf_grant]
+set late_net [odb::dbNet_create $block clknet_grant]
+$late_net setSigType CLOCK
+foreach iterm [$late_buffer getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm connect $grant_leaf
+  } elseif {[$iterm isOutputSignal]} {
+    $iterm connect $late_net
+  }
+}
+set x 0
+set y 0
+foreach inst $grant_registers {
+  [$inst findITerm CLK] connect $late_net
+  lassign [$inst getLocation] inst_x inst_y
+  incr x $inst_x
+  incr y $inst_y
+}
+$late_buffer setLocation [expr {$x / [llength $grant_registers]}] [expr {$y / [llength $grant_registers]}]
+$late_buffer setPlacementStatus PLACED
+puts "grant registers: [llength $grant_registers] on [$late_net getName] from [$grant_leaf getName]"
+
 global_connect
 detailed_placement
 
@@ -128,5 +187,7 @@ source [file join [file dirname [info script]] figures.tcl]
 report_clock_skew -setup > [file join $results reports cts.clock.txt]
 report_clock_skew -hold >> [file join $results reports cts.clock.txt]
 report_clock_latency >> [file join $results reports cts.clock.txt]
+report_checks -corner ss -path_delay max -from [get_ports sa_grant] -format full_clock_expanded \
+  >> [file join $results reports cts.clock.txt]
 
 write_stage cts

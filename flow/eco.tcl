@@ -12,7 +12,6 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_wire_rc -clock -layer M5
 set shift_sdc [string map {_func.sdc _shift.sdc} $env(SDC)]
 file mkdir [file join $results reports]
-set_thread_count 8
 
 proc eco_slacks {label} {
   set line [format "%s: setup at ss %.1f ps (tns %.1f ps), hold at ff %.1f ps" $label \

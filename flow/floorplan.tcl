@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 
 # OUTLINE
 # The core holds the synthesized cells, the extra area of their scan twins and the macros at the level's
-# utilization, in the plan's aspect ratio.
+# utilization, in the plan's aspect ratio. A level whose placement adds more than its repair saves sizes the
+# cells by its measured growth.
 set cell_area 0.0
 set macro_area 0.0
 set site {}
@@ -32,14 +33,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
   }
 }
+if {[info exists placement_growth]} {
+  set cell_area [expr {$cell_area * $placement_growth}]
+}
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
+if {[info exists core_sites]} {
+  set core_width [expr {$core_sites * $site_width}]
+}
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2 with scan, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+puts [format "outline: cells %.1f um2 as sized, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site [$site getName] \

@@ -11,14 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 rails, M5 and M6 straps. The M6 straps are the supply pins. Where the level has a bond window, each VDD and
-# VSS pair is centred on a line of the bond grid, so that it runs between two rows of bond pins.
+# VSS pair is centred on a line of the bond grid, so that it runs between two rows of bond pins. The offset is
+# that of the first strap's centre line.
 set core [$block getCoreArea]
 set strap_width 0.288
 set strap_spacing 0.096
 set strap_offset 1.2
 if {[info exists bond_sites]} {
   lassign [bond_window_origin] window_x window_y
-  set pair_half [expr {$strap_width + $strap_spacing / 2}]
+  set pair_half [expr {($strap_width + $strap_spacing) / 2}]
   set lines [expr {floor(($window_y - [microns [$core yMin]]) / $bond_pitch)}]
   set strap_offset [expr {$window_y - $lines * $bond_pitch - [microns [$core yMin]] - $pair_half}]
   if {$strap_offset < 0.3} {

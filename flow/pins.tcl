@@ -34,39 +34,55 @@ proc interleave {buses names} {
 }
 
 # BOND PINS
+# Sites lie at 1.2 um plus whole pitches either side of the partition's centre lines, so that a tile that centres
+# the partition puts every pin under a terminal. Columns are exact in x. The bond layer only takes wires centred
+# on its tracks, and 2.4 um is 37.5 of them, so each row moves to the nearest track.
 set bonded {}
 if {[info exists bond_receive]} {
   set receive [interleave $buses $bond_receive]
   set transmit [interleave $buses $bond_transmit]
   set half [expr {$bond_sites / 2}]
-  if {[llength $receive] != [llength $transmit] || [llength $receive] > $half * $bond_sites} {
-    error "bond pins: [llength $receive] receive and [llength $transmit] transmit bits for $half x $bond_sites sites a side"
-  }
-  lassign [bond_window_origin] window_x window_y
-  # The bond layer only takes wires centred on its tracks, so each row of bond pins moves to the nearest track
-  # (at most half a pitch off the bond grid).
-  set bond_tracks [[$block findTrackGrid [$tech findLayer $bond_layer]] getGridY]
-  for {set index 0} {$index < [llength $receive]} {incr index} {
-    set row [expr {$index / $half}]
-    set column [expr {$index % $half}]
-    set y [dbu [expr {$window_y + ($row + 0.5) * $bond_pitch}]]
-    set track [lindex $bond_tracks 0]
-    foreach candidate $bond_tracks {
-      if {abs($candidate - $y) < abs($track - $y)} {
-        set track $candidate
+  set sites {}
+  for {set row 0} {$row < $bond_sites} {incr row} {
+    for {set column 0} {$column < $half} {incr column} {
+      if {[list $row $column] ni $bond_free_sites} {
+        lappend sites [list $row $column]
       }
     }
-    set y [microns $track]
-    foreach name [list [lindex $receive $index] [lindex $transmit $index]] \
-            site [list $column [expr {$bond_sites - 1 - $column}]] {
-      place_pin -pin_name $name -layer $bond_layer -pin_size $bond_pin_size \
-        -location [list [expr {$window_x + ($site + 0.5) * $bond_pitch}] $y]
-      lappend bonded $name
+  }
+  if {[llength $receive] != [llength $transmit] || [llength $receive] != [llength $sites]} {
+    error "bond pins: [llength $receive] receive and [llength $transmit] transmit bits for [llength $sites] sites a side"
+  }
+  set die [$block getDieArea]
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set first_site [dbu [expr {($bond_sites - 1) * $bond_pitch / 2}]]
+  set pitch [dbu $bond_pitch]
+  set bond_tracks [[$block findTrackGrid [$tech findLayer $bond_layer]] getGridY]
+  set row_y {}
+  set worst_snap 0
+  for {set row 0} {$row < $bond_sites} {incr row} {
+    set exact [expr {$centre_y - $first_site + $row * $pitch}]
+    set track [lindex [lsort -integer -index 1 [lmap candidate $bond_tracks {
+      list $candidate [expr {abs($candidate - $exact)}]
+    }]] 0 0]
+    lappend row_y $track
+    set worst_snap [expr {max($worst_snap, abs($track - $exact))}]
+  }
+  foreach site $sites name $receive partner $transmit {
+    lassign $site row column
+    set y [microns [lindex $row_y $row]]
+    set offset [expr {$first_site - $column * $pitch}]
+    foreach pin [list $name $partner] x [list [expr {$centre_x - $offset}] [expr {$centre_x + $offset}]] {
+      place_pin -pin_name $pin -layer $bond_layer -pin_size $bond_pin_size -location [list [microns $x] $y]
+      lappend bonded $pin
     }
   }
   foreach name [concat $bond_receive $bond_transmit] {
     dict unset buses $name
   }
+  puts [format "bond pins: %d sites, %d free, rows at most %.3f um off the grid" [expr {2 * [llength $sites]}] \
+    [expr {2 * [llength $bond_free_sites]}] [microns $worst_snap]]
 }
 
 # EDGE ORDER

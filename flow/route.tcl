@@ -70,8 +70,10 @@ set antenna_violations [check_antennas -report_file [file join $results reports 
 
 # BOND PIN METAL
 # The router reaches a bond pin with a short stub, which alone is under the M6 minimum area wherever the pin shape
-# does not count as metal. Each bond pin gets a wire of its own outline on its net, before detailed routing, so
-# that the router keeps its end-of-line and corner spacing to other nets.
+# does not count as metal. Each bond pin gets a wire on its net before detailed routing, so that the router keeps
+# its end-of-line and corner spacing to other nets. The wire stops half its width short of each end of the pin,
+# because sign-off's checker extends a special wire by half its width at both ends. At full length it reached
+# 16 nm past the pin, into the end-of-line keep-out of the next net on the track.
 if {[info exists bond_layer]} {
   set layer [[ord::get_db_tech] findLayer $bond_layer]
   foreach bterm [$block getBTerms] {
@@ -81,8 +83,10 @@ if {[info exists bond_layer]} {
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
         if {[$box getTechLayer] eq $layer} {
+          set inset [expr {[$box getDY] / 2}]
           set wire [odb::dbSWire_create [$bterm getNet] ROUTED]
-          odb::dbSBox_create $wire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+          odb::dbSBox_create $wire $layer [expr {[$box xMin] + $inset}] [$box yMin] [expr {[$box xMax] - $inset}] \
+            [$box yMax] NONE
         }
       }
     }
@@ -90,9 +94,6 @@ if {[info exists bond_layer]} {
 }
 
 # DETAILED ROUTE
-# A fixed thread count keeps the route the same from run to run.
-set route_threads 8
-set_thread_count $route_threads
 set drc_report [file join $results reports route.drc.rpt]
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 set drc_count 0

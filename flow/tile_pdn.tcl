@@ -133,11 +133,23 @@ proc nearest_pair_edge {straps width limit direction low high} {
   expr {$direction < 0 ? min([lindex $edges 0], [lindex $edges 1]) : max([lindex $edges 0], [lindex $edges 1])}
 }
 
+# MESH OFFSETS
+# A VSS and VDD pair of the mesh is centred on each of the window's centre lines, so that the pairs beyond the
+# window stand at whole pitches from its middle on both sides. With a fixed offset the window's north edge fell
+# between the two straps of a pair, and its M9 straps had no VSS strap above them to join.
+proc mesh_offset {strap centre} {
+  lassign $strap width spacing pitch
+  set first [expr {fmod($centre - ($width + $spacing) / 2, $pitch)}]
+  expr {round(($first < 0 ? $first + $pitch : $first) * 1000) / 1000.0}
+}
+set m8_offset [mesh_offset $m8_strap $centre_y]
+set m9_offset [mesh_offset $m9_strap $centre_x]
+
 # Straps of the tile's mesh on a layer as pdngen lays them, VSS first, in the form of tile_straps
-proc mesh_straps {strap} {
+proc mesh_straps {strap offset} {
   lassign $strap width spacing pitch
   set found {}
-  for {set centre [expr {$pitch / 4}]} {$centre < $::side} {set centre [expr {$centre + $pitch}]} {
+  for {set centre $offset} {$centre < $::side} {set centre [expr {$centre + $pitch}]} {
     lappend found [list VSS $centre 0.0 $::side] [list VDD [expr {$centre + $width + $spacing}] 0.0 $::side]
   }
   return $found
@@ -154,7 +166,7 @@ proc window_reach {m8_straps m9_straps} {
     [nearest_pair_edge $m8_straps $m8_width [expr {$::rows_y1 + $spacing}] 1 $::columns_x0 $::columns_x1]
 }
 
-set reach [window_reach [mesh_straps $m8_strap] [mesh_straps $m9_strap]]
+set reach [window_reach [mesh_straps $m8_strap $m8_offset] [mesh_straps $m9_strap $m9_offset]]
 lassign $reach rows_x0 rows_x1 columns_y0 columns_y1
 puts [format "window grid: M8 from %.3f to %.3f um, M9 from %.3f to %.3f um" $rows_x0 $rows_x1 $columns_y0 $columns_y1]
 
@@ -182,9 +194,9 @@ foreach layer_name {M5 M6} strap [list $m5_strap $m6_strap] {
 lassign [m7_strap_grid] pitch offset spacing
 add_pdn_stripe -grid tile -layer M7 -width $m7_strap_width -spacing $spacing -pitch $pitch \
   -offset [expr {$offset + $m7_strap_width / 2}]
-foreach layer_name {M8 M9} strap [list $m8_strap $m9_strap] {
+foreach layer_name {M8 M9} strap [list $m8_strap $m9_strap] offset [list $m8_offset $m9_offset] {
   lassign $strap width spacing pitch
-  add_pdn_stripe -grid tile -layer $layer_name -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
+  add_pdn_stripe -grid tile -layer $layer_name -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
@@ -331,9 +343,11 @@ if {$covered} {
   error "window grid: $covered supply shapes reach into the openings over the terminals"
 }
 
-# Vias and cuts of each rail by cut layer, in the window and elsewhere, and the M6 vias on each partition. Each
-# partition must have as many on VDD as on VSS, since a rail with fewer joins drops further.
+# Vias and cuts of each rail by cut layer, in the window and elsewhere, and the M6 vias on each partition. The
+# rails of a partition need not have as many M6 pins, so each must instead be joined by as many M7 straps as the
+# other, and every M7 strap must have a via on each pin of its net that it crosses.
 set via_counts [dict create]
+set via_points [dict create]
 lassign [list $columns_x0 $rows_y0 $columns_x1 $rows_y1] wx0 wy0 wx1 wy1
 foreach net_name {VDD VSS} {
   foreach wire [[$block findNet $net_name] getSWires] {
@@ -358,6 +372,7 @@ foreach net_name {VDD VSS} {
         lassign [box_microns [$inst getBBox]] ix0 iy0 ix1 iy1
         if {$x > $ix0 && $x < $ix1 && $y > $iy0 && $y < $iy1} {
           dict incr via_counts [list [$inst getName] $net_name]
+          dict lappend via_points [list [$inst getName] $net_name] [list $x $y]
         }
       }
     }
@@ -382,16 +397,64 @@ foreach layer {M6 M7 M8} {
     lappend lines [format "  %s %-7s %s" $layer $place [join $counts ", "]]
   }
 }
-lappend lines "M6 vias on each partition:"
+
+# M7 straps of each rail, as boxes in microns
+set m7_boxes [dict create]
+foreach net_name {VDD VSS} {
+  dict set m7_boxes $net_name {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      dict lappend m7_boxes $net_name [box_microns $box]
+    }
+  }
+}
+
+lappend lines "M6 vias on each partition (M7 straps joined, crossings without a via):"
 set uneven {}
 foreach inst [macros] {
   set name [$inst getName]
-  set counts [lmap net_name {VDD VSS} {
-    expr {[dict exists $via_counts [list $name $net_name]] ? [dict get $via_counts [list $name $net_name]] : 0}
-  }]
+  set joined {}
+  set missed 0
+  set counts {}
+  foreach net_name {VDD VSS} {
+    set points [expr {[dict exists $via_points [list $name $net_name]] ? [dict get $via_points [list $name $net_name]] : {}}]
+    lappend joined [llength [lsort -unique [lmap point $points {format %.3f [lindex $point 0]}]]]
+    lappend counts [llength $points]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} continue
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] eq "M6"} {
+          lappend pins [list [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
+        }
+      }
+    }
+    foreach strap [dict get $m7_boxes $net_name] {
+      lassign $strap sx0 sy0 sx1 sy1
+      foreach pin $pins {
+        lassign $pin px0 py0 px1 py1
+        if {$sx0 >= $px1 || $sx1 <= $px0 || $sy0 > $py0 || $sy1 < $py1} continue
+        set found 0
+        foreach point $points {
+          lassign $point x y
+          if {$x > max($sx0, $px0) && $x < min($sx1, $px1) && $y > $py0 && $y < $py1} {
+            set found 1
+            break
+          }
+        }
+        if {!$found} {
+          incr missed
+        }
+      }
+    }
+  }
   lassign $counts vdd vss
-  lappend lines [format "  %-8s VDD %d, VSS %d" $name $vdd $vss]
-  if {$vdd != $vss || $vdd == 0} {
+  lassign $joined vdd_straps vss_straps
+  lappend lines [format "  %-8s VDD %d on %d straps, VSS %d on %d straps, %d crossings without a via" $name \
+    $vdd $vdd_straps $vss $vss_straps $missed]
+  if {$vdd_straps != $vss_straps || $vdd_straps == 0 || $missed} {
     lappend uneven $name
   }
 }
@@ -401,7 +464,8 @@ foreach line $lines {
 }
 close $report
 if {[llength $uneven]} {
-  error "grid: VDD and VSS reach [join $uneven {, }] through different numbers of vias, or none"
+  error "grid: VDD and VSS reach [join $uneven {, }] through different numbers of M7 straps, or none, or a strap\
+ crosses a pin of its net without a via"
 }
 
 write_stage tile_pdn

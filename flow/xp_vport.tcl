@@ -1,5 +1,11 @@
 # FLOORPLAN
-set utilization 0.52
+# Placement adds the taps and its repair buffers to the synthesized cells, 4.6% on the frozen netlist (3,255.3
+# against 3,112.2 um2), so the outline is sized on the placed area.
+# The width is one at which the tile finds a side with every partition pin on a track and this partition on the
+# tile's centre line. At 52.0% the outline would then reach 0.5 um too far into the tile's centre.
+set core_sites 1717
+set utilization 0.525
+set placement_growth 1.046
 set aspect_ratio [expr {86.0 / 88.0}]   ;# height over width, as the north arm's plan
 set core_margin 1.08
 set macro_channel 10.8
@@ -26,13 +32,21 @@ set bond_layer M6
 set bond_pin_size {0.5 0.032}             ;# one M6 wire high, so a wire along the track stays one rectangle
 set bond_receive {z_rx_flit z_rx_vc z_rx_valid z_rx_credit}
 set bond_transmit {z_tx_flit z_tx_vc z_tx_valid z_tx_credit}
+# The 654 bond nets leave 22 of the 676 sites free for the tile's supply terminals. Each is given here as
+# {row column} in the west half, counted from the south-west site, and its mirror site in the east half is free too.
+set bond_free_sites {
+  {2 5} {2 9}
+  {9 1} {9 5} {9 9}
+  {16 1} {16 5} {16 9}
+  {23 1} {23 5} {23 9}
+}
 
 # SCAN
 set scan_chains 5
 
 # POWER GRID
-# M6 straps run between the rows of bond pins, so the strap pitch follows the bond grid.
-set strap_pitch 4.8
+# A VDD and VSS pair of M6 straps runs in every gap between two rows of bond pins.
+set strap_pitch 2.4
 
 # PLACEMENT
 set place_density 0.60
