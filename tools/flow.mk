@@ -12,3 +12,7 @@ export TILE_SETTINGS := tools/tile_settings.tcl
 
 # Repair of a routed partition on extracted parasitics, sourced by flow/eco.tcl
 export ROUTED_REPAIR := tools/routed_repair.tcl
+
+# Length and layer limits on the link runs, set by flow/tile_place.tcl and dropped by flow/tile_route.tcl ahead
+# of detailed routing
+export LINK_ROUTING := tools/link_routing.tcl
