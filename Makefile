@@ -126,10 +126,10 @@ endef
 $(foreach part,$(BOXES.xp_top),$(eval $(call abstract_rule,$(part))))
 $(eval $(call stage_rule,xp_top,tile_floorplan,synth,flow/tile.tcl flow/tile_pins.tcl scripts/scan_swap.tcl $(TILE_VIEWS)))
 $(eval $(call stage_rule,xp_top,tile_pdn,tile_floorplan,flow/tile.tcl $(TILE_VIEWS)))
-$(eval $(call stage_rule,xp_top,tile_place,tile_pdn,flow/tile.tcl flow/tile_scan.tcl flow/tile_scan_enable.tcl $(TILE_SETTINGS) $(TILE_VIEWS)))
+$(eval $(call stage_rule,xp_top,tile_place,tile_pdn,flow/tile.tcl flow/tile_scan.tcl flow/tile_scan_enable.tcl flow/tile_ports.tcl $(TILE_SETTINGS) $(LINK_ROUTING) $(TILE_VIEWS)))
 $(eval $(call stage_rule,xp_top,tile_groute,tile_place,flow/tile.tcl $(TILE_VIEWS)))
 $(eval $(call stage_rule,xp_top,tile_cts,tile_place,flow/tile.tcl flow/tile_feeds.tcl flow/figures.tcl $(TILE_SETTINGS) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
-$(eval $(call stage_rule,xp_top,tile_route,tile_cts,flow/tile.tcl flow/figures.tcl $(TILE_SETTINGS) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
+$(eval $(call stage_rule,xp_top,tile_route,tile_cts,flow/tile.tcl flow/figures.tcl $(TILE_SETTINGS) $(LINK_ROUTING) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
 $(eval $(call stage_rule,xp_top,tile_eco,tile_route,flow/tile.tcl flow/tile_feeds.tcl flow/figures.tcl $(TILE_SETTINGS) $(ROUTED_REPAIR) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
 xp_top-tile_floorplan: $(foreach part,$(BOXES.xp_top),xp_top-abstract-$(part))
 

@@ -488,3 +488,145 @@ alone misses at ``sa_grant`` by 1.8 to 3.6 ps, so those misses are a matter
 of the split between the partitions and the top. We have not set new
 budgets from this run, since its extraction is approximate on two nets and
 the north and south links and the reset tree still miss.
+
+Repeater stations
+-----------------
+
+The north and south links are the tile's longest routes, and they pass the centre before they reach
+``u_port_n`` and ``u_port_s``. The repair on global routes left them with small buffers wherever it found
+room, and they missed setup by 42.2 ps at sign-off. They now have stations of their own, which the placement
+stage fixes with the port buffers before global placement and keeps from the repairs:
+
+* a port buffer in the row next to each pin, in the north strip above ``xp_vport`` or in the south arm's first
+  rows;
+* a turn station at the bit's pin x, where the run leaves the vertical arm: in the rows just below
+  ``xp_vport`` for the north link, and in the rows from the height of ``u_port_s``'s pins (88 um) up for the
+  south link;
+* for outputs, a third repeater beside the partition's pin, in the rows below ``u_port_n`` or above
+  ``u_port_s``.
+
+The outputs' third repeater is there for the partition's sake. ``xp_port``'s view charges its output about
+2.3 ps/fF at SS (220 ps at 2.9 fF, 266 ps at 23 fF), and its budget assumes 10 fF. Beside the repeater the
+pin drives about 5 um and 3.2 fF, against 120 um and 22 fF straight to the turn.
+
+The runs of the placed tile, as spans of each net's pins:
+
+====================================  =========  ============  ============
+run                                   layer      north link    south link
+====================================  =========  ============  ============
+port buffer to turn station           M7         96 to 103 um  80 to 95 um
+turn station to partition pin         M6, M4     61 to 187 um  85 to 138 um
+partition repeater to turn station    M6, M4     52 to 182 um  88 to 139 um
+partition pin to partition repeater   M3 to M5   1 to 10 um    1 to 10 um
+====================================  =========  ============  ============
+
+Over ``xp_vport`` the top has M7 alone. Elsewhere the global router holds these nets to M4 to M7 and to a
+tenth over the span of their pins plus 5 um (below), and the detailed router follows its guides.
+
+Sizes
+~~~~~
+
+Each stage is priced as in the wire delay table: the cell's delay at SS into the lumped wire and the next
+input (input slew 30 ps), plus the Elmore delay of the wire. Every long run gets ``BUFx12f_ASAP7_75t_SL``,
+and each output port buffer ``BUFx6f_ASAP7_75t_SL``, which drives a few microns and the 10 fF outside:
+
+=============================================  ========  ======  ======  ======
+stage                                          load      cell    wire    stage
+=============================================  ========  ======  ======  ======
+strip buffer over ``xp_vport``, 99 um of M7     16.9 fF   25.2    11.9    37.1
+the same run with ``BUFx8_ASAP7_75t_R``         15.4 fF   54.9    10.0    64.9
+turn to ``u_port_n``, 187 um of M6 (longest)    34.0 fF   31.2    39.1    70.3
+turn to ``u_port_n``, 124 um of M6 (median)     22.9 fF   27.3    17.7    45.0
+partition repeater to turn, 182 um of M6        34.4 fF   31.3    39.7    71.0
+turn to strip buffer, 99 um of M7               15.8 fF   24.8    10.5    35.3
+output port buffer into 10 fF                   10.5 fF   26.0    0       26.0
+=============================================  ========  ======  ======  ======
+
+All figures are in ps. ``BUFx12f_ASAP7_75t_SL`` saves 28 ps a stage against the table's ``BUFx8_ASAP7_75t_R``
+and costs 2.3 fF of input, which the stage before carries. Its RVT twin is 13 ps slower at these loads.
+
+The top's shares of the link paths (863.8 ps less the outside 488.8 ps and what the partition keeps) against
+the stations, with 5% derate:
+
+============  ===========  =====================================  ===========  ======
+path          top's share  stations, longest bit                  with derate  spare
+============  ===========  =====================================  ===========  ======
+north input   231.2 ps     5 (driver) + 37.1 + 70.3               118 ps       113 ps
+north output  201.2 ps     71.0 + 35.3 + 26.0                     139 ps       62 ps
+south input   231.2 ps     5 (driver) + 36 + 49.7                 95 ps        136 ps
+south output  201.2 ps     52.7 + 34.5 + 26.0                     119 ps       82 ps
+============  ===========  =====================================  ===========  ======
+
+The first budgets gave the top 146 ps and 159 ps for the north link. The stations bring both under that, and
+the output side gains another 16 ps inside ``xp_port``, whose pin sees 3.2 fF where its budget assumed 10 fF.
+
+North strip
+~~~~~~~~~~~
+
+The strip holds 327 ``BUFx12f`` (0.972 um) and 327 ``BUFx6f`` (0.540 um), 494 um of row. Its rows run 94 um
+between the partitions' halos, so six rows are the least that can hold them. We keep them at about half full,
+which takes nine rows (2.43 um) above the 1.08 um halo, or 3.5 um from the north edge to ``xp_vport``. These
+cells take 134 um2 against the plan's 67 um2, which assumed the smallest buffer. The trial run had ten rows
+(3.78 um).
+
+Wider or spaced routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A rule of double width or spacing takes two tracks for each run. Nowhere on the links' path do the tracks
+allow that:
+
+============================================  ==========  ========  ==========  ===========================
+region                                        layers      tracks    link runs   with the rule
+============================================  ==========  ========  ==========  ===========================
+over ``xp_vport``, middle third               M7          1,162     654         1,308, more than the tracks
+west side of the centre (north link)          M2, M4, M6  4,629     654 of      3,081 (67%), where the
+                                                                    2,427       tightest gcells are at 122%
+east side of the centre (south link)          M2, M4, M6  4,629     654 of      3,171 (69%)
+                                                                    2,517
+south arm, middle third                       M7          1,264     654         1,308, more than the tracks
+============================================  ==========  ========  ==========  ===========================
+
+The M7 tracks are those clear of the bond terminals, straps and supply vias over the whole height of
+``xp_vport`` or of the south arm. The crossings are the global route's counts of the placed tile below.
+
+The links use no non-default rule. Instead the global router holds every link net between stations, port
+buffers and partition pins to M4 to M7 and to the span of its pins and a tenth, plus 5 um (``tools/README.rst``
+names the setting). Without it about 100 of the 654 north runs went round ``xp_vport`` on M3 (200 um and up to
+210 ps) where a column was busy at one end, and south runs stepped along M2 to M4 through the centre (394 ps of
+slew at ``u_port_s``). These nets are kept from the repairs, so a detour would stay. The limits are dropped
+before detailed routing, which keeps to the global route's guides.
+
+The global router does not count the bond terminals as blockages, since they are pins of the bond nets. With
+cells at both ends of each run it put runs into the terminal columns, where the detailed router shorted them
+(1,295 M7 shorts). The placement stage therefore blocks M7 along each terminal column, between the terminals
+and two pitches clear of them, and the route stage takes the blockages out before it writes the routed
+database.
+
+Port buffers
+~~~~~~~~~~~~
+
+Every other port has a buffer of the top's own in the row next to its pin. The cluster pins stand over
+``u_port_n`` and ``u_port_w``, so their buffers stand in the first rows beyond those partitions, at the pin's
+x. A buffer drives the long run on ``BUFx12f_ASAP7_75t_SL`` where there is one: every input of a planar link,
+every input that goes into a partition and every cluster output. All others get ``BUFx6f_ASAP7_75t_SL``.
+
+======  =======  ============  =============  ==================================================
+edge    ports    ``BUFx12f``   ``BUFx6f``     where
+======  =======  ============  =============  ==================================================
+north   1,038    423           615            north strip (654), rows below ``u_port_n`` (384)
+south   1,756    636           1,120          south arm (1,372), rows above ``u_port_w`` (384)
+west    736      333           403            rows of their pins, from the west edge
+east    654      327           327            rows of their pins, from the east edge
+======  =======  ============  =============  ==================================================
+
+The bond ports (654) have none of the top's own, as the plan's Port buffers section sets out. ``clk`` and
+``pclk`` reach their trees' first buffers, ``scan_en`` has a tree of its own, and 14 APB inputs are read by
+nothing.
+
+Routed, the longest horizontal runs did not keep to this estimate. Among their parallel neighbours they carry
+0.24 to 0.26 fF/um, and the detailed router lengthened some by up to 60%, so a 181 um run gave 116 ps of wire and
+349 ps of slew at ``u_port_n``. The longest runs therefore need a second station halfway, which is not yet in
+the flow.
+
+All figures of this section are from the placed and routed tile of 2026-12-21 in ``build/next``, uncommitted
+work, with a north strip of 3.78 um (``runs/2026-12-21-port-buffers.rst``).

@@ -30,10 +30,8 @@ extract_parasitics -for_timing -ext_model_file $env(KIT)/rcx_patterns.rules
 set eco_lines [list [eco_slacks "routed tile"]]
 report_checks -corner ss -path_delay max -group_path_count 20 -format end > [file join $results reports tile_eco.before.txt]
 
-# The port buffers, the north link's buffers and the bond and cluster nets stay as the placement left them; the
-# port and link buffers may change size.
-set kept_buffers [get_cells -quiet {port_buffer_* link_buffer_*}]
-unset_dont_touch $kept_buffers
+# The port buffers, the link repeaters and the nets that the placement kept stay as they are. They stand fixed
+# among their neighbours, so they keep their size too.
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
@@ -103,14 +101,13 @@ tile_limits
 
 set lost {}
 foreach name [dict keys $cells_before] {
-  if {([string match port_buffer_* $name] || [string match link_buffer_* $name]) && [$block findInst $name] eq "NULL"} {
+  if {[regexp {^(port_buffer|link_repeater)_} $name] && [$block findInst $name] eq "NULL"} {
     lappend lost $name
   }
 }
 if {[llength $lost]} {
   error "the repair removed [llength $lost] kept buffers: [lrange $lost 0 9]"
 }
-set_dont_touch $kept_buffers
 set resized 0
 set added 0
 foreach inst [$block getInsts] {

@@ -10,105 +10,159 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source $env(TILE_SETTINGS)
 set_wire_rc -clock -layer M5
 
-# A buffer between a port and everything else on its net. For an input the cells move to the new inner net; for
-# an output the port does, and the two nets then trade names, so that the port's net keeps the port's name: a
-# netlist joins a net to the port of its name, and a port left on a net of another name shorted its buffer's
-# output to its input (752 loops at sign-off). Trading names, not cells, keeps the nets' order in the database as
-# it was in the routed run of this flow.
-proc insert_port_buffer {bterm buffer inner} {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-    set port_name [$net getName]
-    set inner_name [$inner getName]
-    $net rename ${inner_name}_in
-    $inner rename $port_name
-  }
-}
-
 # PORT BUFFERS
-# Every port that reaches the top's own logic gets a buffer of its own, which the repairs keep, so that the
-# logic inside sees one known driver or load at each port. A bond net reaches xp_vport's own port buffers through
-# one via, and a link port that goes only to a partition reaches that partition's port buffers, so neither gets
-# one here; nor do the clocks, whose trees start at their ports, and the north link's control and credit pins,
-# which get theirs below xp_vport after placement. The buffers are placed with the rest.
-set port_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-set port_buffers {}
-set port_buffer_nets [dict create]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
-  if {[regexp {^(z_|clk$|pclk$)} $name] || [regexp {^n_(rx|tx)_(valid|vc|credit)} $name]} continue
-  set logic 0
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set logic 1
+# Every port but the bond ports and the clocks gets a buffer of the top's own beside its pin, and the
+# north and south links get repeater stations. All are fixed before the global placement and kept from the
+# repairs. The budgets' Repeater stations section derives their places and sizes.
+source [file join [file dirname [info script]] tile_ports.tcl]
+set port_pairs [insert_port_buffers]
+set stations [dict merge [insert_link_repeaters $port_pairs n] [insert_link_repeaters $port_pairs s]]
+global_connect
+
+# PLACES
+# A port buffer stands in the rows nearest its pin: the north strip above xp_vport, the rows beyond u_port_n or
+# u_port_w for the cluster pins over them, the south arm's first rows, or the row of a west or east pin. The
+# link stations stand at the turn of each link, below xp_vport for the north link and at the height of
+# u_port_s's pins for the south link, and beside the partition's pins. Over a partition the top has only M7,
+# which cannot step aside, so a cell's pin on the run over it stands at its port pin's x, in the column that the
+# pin plan kept clear of the bond terminals.
+init_row_spans
+set die [$block getDieArea]
+set vport_box [[lindex [partition_insts xp_vport] 0] getBBox]
+lassign [tile_arms] arm_x0 arm_x1
+set bands [dict create]
+set sides [dict create west {} east {}]
+foreach {bterm buffer} $port_pairs {
+  lassign [port_point $bterm] x y
+  set edge [port_edge $bterm]
+  if {$edge in {west east}} {
+    dict lappend sides $edge [list $buffer $x $y]
+    continue
+  }
+  set part [expr {[microns $x] < $arm_x0 ? "west" : ([microns $x] > $arm_x1 ? "east" : "arm")}]
+  set inner [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+  set outer [expr {$inner eq "Y" ? "A" : "Y"}]
+  dict lappend bands "$edge $part" [list $buffer $x [expr {$part eq "arm" ? $inner : $outer}]]
+}
+set turns [dict create n {} s {}]
+set beside [dict create]
+dict for {name station} $stations {
+  set prefix [string index $name 0]
+  set bterm [$block findBTerm $name]
+  lassign [port_point $bterm] x
+  dict lappend turns $prefix [list [dict get $station turn] $x [expr {[$bterm getIoType] eq "INPUT" ? "A" : "Y"}]]
+  if {[dict exists $station partition]} {
+    set repeater [dict get $station partition]
+    foreach iterm [[[$repeater findITerm A] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        dict lappend beside [[$iterm getInst] getName] [list $repeater [lindex [iterm_point $iterm] 0] A]
+      }
     }
   }
-  if {!$logic} continue
-  set index [llength $port_buffers]
-  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
-  insert_port_buffer $bterm $buffer [odb::dbNet_create $block port_net_$index]
-  lappend port_buffers [$buffer getName]
-  dict set port_buffer_nets $name [[[$buffer findITerm A] getNet] getName]
 }
-global_connect
-set_dont_touch [get_cells $port_buffers]
-puts "port buffers: [llength $port_buffers]"
+foreach part {u_port_n u_port_s u_port_w} {
+  lappend partition_boxes $part [[$block findInst $part] getBBox]
+}
+set reaches [list \
+  "north strip" [place_band [dict get $bands "north arm"] [$die yMax] down] \
+  "south arm" [place_band [dict get $bands "south arm"] [$die yMin] up] \
+  "west edge" [place_side [dict get $sides west] west] \
+  "east edge" [place_side [dict get $sides east] east] \
+  "north turn" [place_band [dict get $turns n] [$vport_box yMin] down] \
+  "south turn" [place_band [dict get $turns s] [[dict get $partition_boxes u_port_s] yMax] up] \
+  "beside u_port_n" [place_band [dict get $beside u_port_n] [[dict get $partition_boxes u_port_n] yMin] down] \
+  "beside u_port_s" [place_band [dict get $beside u_port_s] [[dict get $partition_boxes u_port_s] yMax] up] \
+  "north clusters" [place_band [dict get $bands "north west"] [[dict get $partition_boxes u_port_n] yMin] down] \
+  "south clusters" [place_band [dict get $bands "south west"] [[dict get $partition_boxes u_port_w] yMax] up]]
 
-# UNBUFFERED NETS
-# A bond net is one via from its terminal down to xp_vport. The cluster buses keep the nets between their pins
-# and registers as placed: an input's from its pin to its port buffer, and an output's from its register to its
-# port buffer, whose own wire then runs straight along M7 over the partition to the pin.
-set_dont_touch [get_nets {z_* clu_rdata_in* clu_req_in*}]
-set_dont_touch [get_nets -quiet [lmap name [dict keys $port_buffer_nets] {
-  if {![string match clu_*_out* $name]} continue
-  dict get $port_buffer_nets $name
-}]]
+# KEPT NETS
+# A bond net is one via from its terminal down to xp_vport, and the wire from each port to its buffer stays as
+# placed. So does every wire of the north and south links between their port buffers, stations and partition
+# pins. A station's net into the top's own logic (the credit inputs) may take repair buffers, as may every other
+# port buffer's inner net. The scan ports' nets are kept only after the stitch, which cannot join a kept net.
+set kept_cells {}
+set kept_nets {}
+set scan_ports {}
+foreach {bterm buffer} $port_pairs {
+  lappend kept_cells $buffer
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    lappend scan_ports $bterm
+  } else {
+    lappend kept_nets [escaped [[$bterm getNet] getName]]
+  }
+}
+set link_cells {}
+set link_nets {}
+dict for {name station} $stations {
+  set bterm [$block findBTerm $name]
+  lappend link_cells [[lindex [[$bterm getNet] getITerms] 0] getInst] {*}[dict values $station]
+  lappend kept_cells {*}[dict values $station]
+}
+foreach cell $link_cells {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    set inside 1
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {![[$inst getMaster] isBlock] && $inst ni $link_cells} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      lappend kept_nets [escaped [$net getName]]
+      lappend link_nets $net
+    }
+  }
+}
+set_dont_touch [get_cells [lmap cell $kept_cells {$cell getName}]]
+set_dont_touch [get_nets [concat z_* [lsort -unique $kept_nets]]]
 
-# PLACEMENT AND REPAIR
+# LINK RUNS
+# Over xp_vport a wire has only M7 and cannot step aside. Left to itself the router sent about 100 of the 654 runs
+# between a north port buffer and its turn station round the partition on M3 (200 um and up to 210 ps), where a
+# column was busy at one end, and it stepped south link runs along M2 to M4 through the centre (394 ps of slew at
+# u_port_s). The kept link nets cannot take repair buffers, so each is held to M4 to M7 and to the span of its
+# pins and a tenth, plus 5 um, by the router's own setting.
+set link_layers M4-M7
+set link_run_limits [dict create]
+foreach net [lsort -unique $link_nets] {
+  set box [$net getTermBBox]
+  dict set link_run_limits [escaped [$net getName]] [format %.1f [expr {1.1 * [microns [expr {[$box dx] + [$box dy]}]] + 5}]]
+}
+source $env(LINK_ROUTING)
+
+# TERMINAL COLUMNS
+# The global router does not count the bond terminals, which are pins of other nets, as blockages. With the runs
+# tied to cells at both ends it packed them into the terminal columns, where the detailed router then shorted
+# 1,295 of them against terminals. The columns are blocked on M7 for the routers until the tile is routed.
+set obstructions [block_terminal_columns $vport_box [[ord::get_db_tech] findLayer $bond_layer]]
+puts "terminal columns: [llength $obstructions] M7 obstructions over xp_vport"
+file mkdir [file join $results reports]
+set report [open [file join $results reports tile_ports.txt] w]
+foreach line [list \
+    "port buffers: [expr {[llength $port_pairs] / 2}], link repeaters: [expr {[llength $kept_cells] - [llength $port_pairs] / 2}]" \
+    "kept nets: [llength [lsort -unique $kept_nets]] besides the bond nets" \
+    "largest distance from a pin or turn to its cell (um):" \
+    {*}[lmap {place reach} $reaches {format "  %-16s %6.2f" $place $reach}]] {
+  puts $line
+  puts $report $line
+}
+close $report
+
+# GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] tile_scan.tcl]
 source [file join [file dirname [info script]] tile_scan_enable.tcl]
 
-# NORTH LINK BUFFERS
-# The north link's pins lie over xp_vport, where no cell can stand, and the repairs put the first buffer of a
-# credit input as far as the centre, so that the pin drove 60 fF. Each control and credit pin of the north link
-# gets a buffer of its own just below xp_vport at the pin's x, which leaves only the M7 wire over the partition
-# unbuffered. The repairs keep these buffers. The flit bits run to u_port_n's pins and get none: 654 such
-# buffers in a few rows below xp_vport more than doubled the router's markers.
-set link_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-set vport_bottom [[[lindex [partition_insts xp_vport] 0] getBBox] yMin]
-set buffer_y [expr {$vport_bottom - [dbu [lindex $partition_halo 1]] - [$link_buffer getHeight]}]
-set link_buffers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {![regexp {^n_(rx|tx)_(valid|vc|credit)} [$bterm getName]] || $net eq "NULL"} continue
-  set index [llength $link_buffers]
-  set buffer [odb::dbInst_create $block $link_buffer link_buffer_$index]
-  insert_port_buffer $bterm $buffer [odb::dbNet_create $block link_net_$index]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  $buffer setLocation [$pin_box xMin] $buffer_y
-  $buffer setPlacementStatus PLACED
-  lappend link_buffers [$buffer getName]
-}
-global_connect
-set_dont_touch [get_cells $link_buffers]
-puts "north link: [llength $link_buffers] pin buffers below xp_vport"
+# PORT BUFFERS ON THE CHAINS
+puts "scan chain ends moved behind their port buffers: [reattach_port_buffers $port_pairs]"
+set_dont_touch [get_nets [lmap bterm $scan_ports {escaped [[$bterm getNet] getName]}]]
+check_port_buffers
 
+# REPAIR
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -76,6 +76,21 @@ puts [format "after repair: setup at ss %.1f ps (tns %.1f ps), hold at ff %.1f p
   $repaired_setup $repaired_tns $repaired_hold]
 report_tile_paths [file join $results reports tile_route.loops.txt]
 
+# LINK RUNS
+# The link runs keep the straight guides that their length limits gave the global route, and the limits are
+# dropped for the detailed router. Nets that never give way could not settle among themselves: 1,636 markers
+# between link nets stayed after seven rounds.
+set link_run_limits [dict create]
+foreach inst [$block getInsts] {
+  if {![string match link_repeater_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      dict set link_run_limits [string map {[ \\[ ] \\]} [[$iterm getNet] getName]] 0
+    }
+  }
+}
+source $env(LINK_ROUTING)
+
 # DETAILED ROUTE
 # Signals stay on M2 to M7, and M8 and M9 carry only the supply mesh. The router's result depends on its thread
 # count, so that is fixed here: with 3 threads this route converged to 3 markers and the bond terminals' 654.
@@ -115,6 +130,17 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
+
+# TERMINAL COLUMNS
+# The placement's M7 obstructions along the bond terminal columns served the routers only.
+set vport_box [[lindex [partition_insts xp_vport] 0] getBBox]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq $bond_layer && [$box xMin] >= [$vport_box xMin] &&
+      [$box xMax] <= [$vport_box xMax] && [$box yMin] >= [$vport_box yMin] && [$box yMax] <= [$vport_box yMax]} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 
 # ROUTED DATABASE
 # The DEF and database are written before extraction, which drops the router's patches. The final files are the
