@@ -4,6 +4,8 @@ include flow/kit.mk
 LEVELS := xp_port xp_vport
 BUILD := build
 STAMP := python3 scripts/stamp.py
+# The Python that has the klayout module, for the floorplan picture
+PYTHON_EXE ?= python3
 
 # CONSTRAINTS AND SOURCES
 # A level is built against its functional constraints. Until these exist, a throwaway file in build/sdc serves.
@@ -166,6 +168,13 @@ xp_top-picture: xp_top-tile_eco
 	  --out $(BUILD)/xp_top/final.png -- env LEFS="$(LEFS) $(TILE_LEFS)" DEF=$(BUILD)/xp_top/final.def \
 	  IMAGE=$(BUILD)/xp_top/final.png $(PICTURE) flow/tile_route_picture.tcl
 xp_top: xp_top-gds xp_top-picture
+
+# Floorplan of the routed tile from its GDS, with the partitions' macros, the bond window and the M8 and M9 mesh
+.PHONY: xp_top-floorplan-picture
+xp_top-floorplan-picture: xp_top-gds
+	@$(STAMP) $(BUILD)/xp_top/floorplan_picture.stamp --in $(BUILD)/xp_top/final.gds flow/floorplan_picture.py $(MACRO_LEF) \
+	  --out $(BUILD)/xp_top/floorplan.png -- env TECH=$(KIT_TECH) MACRO_LEFS="$(MACRO_LEF)" PARTITIONS="$(BOXES.xp_top)" \
+	  GDS=$(BUILD)/xp_top/final.gds IMAGE=$(BUILD)/xp_top/floorplan.png $(PYTHON_EXE) flow/floorplan_picture.py
 
 .PHONY: all
 all: $(LEVELS)
@@ -418,7 +427,9 @@ tile-model-check: xp_top-view-slow xp_top-view-fast
 	  --threads $(THREADS)
 
 # README PICTURE
-# The routed pictures of every level, copied from their picture stages so that the README can show them.
+# The routed pictures of every level and the tile's floorplan, copied from their picture stages so that the README
+# can show them.
 .PHONY: figures
-figures: xp_top-picture $(foreach level,$(LEVELS),$(level)-route-picture)
+figures: xp_top-picture xp_top-floorplan-picture $(foreach level,$(LEVELS),$(level)-route-picture)
 	for level in $(ALL_LEVELS); do cp $(BUILD)/$$level/final.png doc/figures/$$level.png; done
+	cp $(BUILD)/xp_top/floorplan.png doc/figures/xp_top_floorplan.png
