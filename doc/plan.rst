@@ -495,13 +495,11 @@ frozen netlist), so its outline is sized on the synthesized area times
 1.046. In ``xp_port`` the repair takes back about as much as the taps and
 buffers add (2,476.5 against 2,472.7 um2), and the synthesized area serves.
 
-The width of ``xp_vport`` is fixed at 1,717 sites (94.878 um with its
+The width of ``xp_vport`` is fixed at 1,727 sites (95.418 um with its
 margins). The tile's side must put every pin of all four ``xp_port``
-placements on a track and ``xp_vport`` exactly on the tile's centre line,
-and only a few partition widths find such a side under the outline goal.
-At that width a 52.0% outline is 93.96 um tall and would take 0.5 um more
-of the centre than its east-west wires can spare, so ``xp_vport`` is sized
-at 52.5% (93.15 um), inside the target's one point.
+placements on a track, with any second track pattern at least 3/8 of a
+pitch from the kit's, and ``xp_vport`` exactly on the tile's centre line.
+Only a few partition widths find such a side under the outline goal.
 
 * ``u_port_n`` is placed north-west at R0, ``u_port_e`` north-east at MY,
   ``u_port_s`` south-east at R180 and ``u_port_w`` south-west at MX. All
@@ -532,13 +530,14 @@ the router reaches no pin off the tracks of its layer. Three rules follow.
   M6 tracks.
 
 Together these leave at most one side in every 16 rows (4.32 um) for a given
-width of ``xp_vport``. With 94.014 um they are 257.31 and 261.63 um, and the
-smaller leaves the centre 73.7 um high against 76.59 um, so the side is
-261.63 um. ``xp_vport`` will grow by about 1.5% in area. Of its possible
-widths from 94.0 to 95.5 um (2.16 um of margin and whole sites of 0.054 um),
-only 94.014, 94.338, 94.554, 94.878 and 95.418 um find a side up to
-262.68 um at the same aspect ratio. 94.878 um (1,717 sites of core) keeps the
-side at 261.63 um with a centre of about 77 um.
+width of ``xp_vport``. The detailed router also found no access point for
+1,162 mirrored M5 pins when their second pattern lay 6 nm from the kit's
+(side 261.63 um), so a second pattern must stand at least 18 nm (3/8 of a
+pitch) from the first. Of the possible widths of ``xp_vport`` from 94.0 to
+95.5 um, only 94.014, 94.338, 94.554, 94.878 and 95.418 um find a side up to
+262.68 um. 95.418 um (1,727 sites of core) gives a side of 262.17 um (971
+rows, 68,733 um2), with the second M5 pattern 18 nm from the kit's and a
+centre of 76.9 um.
 
 North strip
 ~~~~~~~~~~~

@@ -82,8 +82,16 @@ for {set candidate [expr {($first + $row - 1) / $row * $row}]} {$candidate <= $s
         lappend offsets [expr {$mirrored ? ($x + [$master getWidth] - $offset) % $pitch : ($x + $offset) % $pitch}]
       }
     }
-    if {[llength [lsort -unique $offsets]] > $patterns} {
+    set offsets [lsort -integer -unique $offsets]
+    if {[llength $offsets] > $patterns} {
       set on_tracks 0
+    }
+    # A second pattern 6 nm from the kit's left 1,162 mirrored M5 pins without an access point for the detailed
+    # router, where 18 nm had served.
+    foreach low $offsets high [concat [lrange $offsets 1 end] [expr {[lindex $offsets 0] + $pitch}]] {
+      if {[llength $offsets] > 1 && $high - $low < 3 * $pitch / 8} {
+        set on_tracks 0
+      }
     }
   }
   if {!$on_tracks} continue

@@ -2,9 +2,9 @@
 # Placement adds the taps and its repair buffers to the synthesized cells, 4.6% on the frozen netlist (3,255.3
 # against 3,112.2 um2), so the outline is sized on the placed area.
 # The width is one at which the tile finds a side with every partition pin on a track and this partition on the
-# tile's centre line. At 52.0% the outline would then reach 0.5 um too far into the tile's centre.
-set core_sites 1717
-set utilization 0.525
+# tile's centre line.
+set core_sites 1727
+set utilization 0.52
 set placement_growth 1.046
 set aspect_ratio [expr {86.0 / 88.0}]   ;# height over width, as the north arm's plan
 set core_margin 1.08

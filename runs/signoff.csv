@@ -2,18 +2,18 @@ name,figure,value
 xp_port,bench_cycles,4075
 xp_port,bench_latency_cycles,4
 xp_port,bench_port_gbps,360.04
-xp_port,cell_area_um2,2650.16
+xp_port,cell_area_um2,2716.88
 xp_port,core_area_um2,6759.93
 xp_port,die_area_um2,7120.11
 xp_port,excepted_endpoints,0
 xp_port,exceptions,2
-xp_port,hold_slack_ns,0.003278
+xp_port,hold_slack_ns,0.0045
 xp_port,period_ns,0.8888
-xp_port,power_mw,51.9207
-xp_port,setup_slack_ns,-0.003641
+xp_port,power_mw,52.3665
+xp_port,setup_slack_ns,0.003114
 xp_port,synth_cells,13880
 xp_port,timed_endpoints,16402
-xp_port,wire_length_um,141839
+xp_port,wire_length_um,144172
 xp_top,bench_cycles,4075
 xp_top,bench_latency_cycles,4
 xp_top,bench_port_gbps,360.04
@@ -33,15 +33,15 @@ xp_top,wire_length_um,1.14504e+06
 xp_vport,bench_cycles,4075
 xp_vport,bench_latency_cycles,4
 xp_vport,bench_port_gbps,360.04
-xp_vport,cell_area_um2,3459.12
-xp_vport,core_area_um2,8258.59
-xp_vport,die_area_um2,8655.87
+xp_vport,cell_area_um2,3514.47
+xp_vport,core_area_um2,8436.41
+xp_vport,die_area_um2,8837.89
 xp_vport,excepted_endpoints,0
 xp_vport,exceptions,3
-xp_vport,hold_slack_ns,0.008742
+xp_vport,hold_slack_ns,0.009619
 xp_vport,period_ns,0.8888
-xp_vport,power_mw,54.085
-xp_vport,setup_slack_ns,-0.001771
+xp_vport,power_mw,54.3672
+xp_vport,setup_slack_ns,-0.02384
 xp_vport,synth_cells,18390
 xp_vport,timed_endpoints,21662
-xp_vport,wire_length_um,169632
+xp_vport,wire_length_um,169819
