@@ -67,34 +67,41 @@ set north_count [port_count n_*]
 set north_buffer_width [microns [[$db findMaster $north_buffer] getWidth]]
 set halo_y [dbu [lindex $partition_halo 1]]
 set side_limit [dbu [expr {sqrt($die_area_goal)}]]
+set m3_pitch [[$tech findLayer M3] getPitch]
 set side 0
 set first [expr {2 * $port_width + $vport_width + 2 * [dbu $partition_gap]}]
 for {set candidate [expr {($first + $row - 1) / $row * $row}]} {$candidate <= $side_limit} {incr candidate $row} {
   if {($candidate - $vport_width) % 2} continue
   set vport_x [expr {($candidate - $vport_width) / 2}]
-  set on_tracks 1
-  dict for {layer_name patterns} $track_patterns {
-    set layer [$tech findLayer $layer_name]
-    set pitch [$layer getPitch]
-    set offsets {}
-    foreach {master x mirrored} [list $port 0 0 $port [expr {$candidate - $port_width}] 1 $vport $vport_x 0] {
-      foreach offset [pin_offsets $master $layer] {
-        lappend offsets [expr {$mirrored ? ($x + [$master getWidth] - $offset) % $pitch : ($x + $offset) % $pitch}]
+  # The east ports may stand back from the edge by whole M3 pitches, which keeps their M3 pins on track and moves
+  # their M5 pins to another pattern. The detailed router found access points on mirrored M5 pins whose pattern
+  # lay 30 nm (5/8 of a pitch) after the kit's, and none at 6 or 18 nm after it.
+  set on_tracks 0
+  for {set setback 0} {$setback < 4 * $m3_pitch && !$on_tracks} {incr setback $m3_pitch} {
+    set on_tracks 1
+    dict for {layer_name patterns} $track_patterns {
+      set layer [$tech findLayer $layer_name]
+      set pitch [$layer getPitch]
+      set kit [lindex [pin_offsets $port $layer] 0]
+      set offsets {}
+      foreach {master x mirrored} [list $port 0 0 $port [expr {$candidate - $port_width - $setback}] 1           $vport $vport_x 0] {
+        foreach offset [pin_offsets $master $layer] {
+          lappend offsets [expr {$mirrored ? ($x + [$master getWidth] - $offset) % $pitch : ($x + $offset) % $pitch}]
+        }
       }
-    }
-    set offsets [lsort -integer -unique $offsets]
-    if {[llength $offsets] > $patterns} {
-      set on_tracks 0
-    }
-    # A second pattern 6 nm from the kit's left 1,162 mirrored M5 pins without an access point for the detailed
-    # router, where 18 nm had served.
-    foreach low $offsets high [concat [lrange $offsets 1 end] [expr {[lindex $offsets 0] + $pitch}]] {
-      if {[llength $offsets] > 1 && $high - $low < 3 * $pitch / 8} {
+      set offsets [lsort -integer -unique $offsets]
+      if {[llength $offsets] > $patterns} {
         set on_tracks 0
+      }
+      foreach offset $offsets {
+        if {$offset != $kit && ($offset - $kit + $pitch) % $pitch != 5 * $pitch / 8} {
+          set on_tracks 0
+        }
       }
     }
   }
   if {!$on_tracks} continue
+  set east_setback [expr {$setback - $m3_pitch}]
   set link [dict get [south_edge_spans [microns $candidate] [microns $port_width] \
     [microns [expr {$candidate - $port_width}]]] link]
   set link_width [expr {[lindex $link 1] - [lindex $link 0]}]
@@ -115,8 +122,8 @@ set lines [list \
   [format "tile: %.2f um square, %d rows" [microns $side] [expr {$side / $row}]] \
   [format "xp_port %.3f x %.3f um, xp_vport %.3f x %.3f um at (%.3f, %.3f)" [microns $port_width] \
     [microns $port_height] [microns $vport_width] [microns $vport_height] [microns $vport_x] [microns $vport_y]] \
-  [format "vertical arm %.3f um, channels beside xp_vport %.3f um" [microns [expr {$side - 2 * $port_width}]] \
-    [microns [expr {$vport_x - $port_width}]]] \
+  [format "vertical arm %.3f um, channels beside xp_vport %.3f um, east ports %.3f um from the edge" \
+    [microns [expr {$side - 2 * $port_width}]] [microns [expr {$vport_x - $port_width}]] [microns $east_setback]] \
   [format "horizontal arm %.3f um, centre %.3f um up to xp_vport (%d wires a side need %.2f um)" \
     [microns [expr {$side - 2 * $port_height}]] [microns [expr {$vport_y - $port_height}]] [expr {2 * $port_pins}] \
     $centre_min] \
@@ -137,7 +144,7 @@ source $env(KIT)/openRoad/make_tracks.tcl
 # PARTITIONS
 foreach inst [partition_insts xp_port] {
   lassign [dict get $quadrants [link_prefix $inst]] east_west north_south orientation
-  set x [expr {$east_west eq "west" ? 0 : $side - $port_width}]
+  set x [expr {$east_west eq "west" ? 0 : $side - $port_width - $east_setback}]
   set y [expr {$north_south eq "south" ? 0 : $side - $port_height}]
   place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] -orientation $orientation -exact
 }

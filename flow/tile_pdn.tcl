@@ -171,10 +171,10 @@ lassign $reach rows_x0 rows_x1 columns_y0 columns_y1
 puts [format "window grid: M8 from %.3f to %.3f um, M9 from %.3f to %.3f um" $rows_x0 $rows_x1 $columns_y0 $columns_y1]
 
 # TILE KEEP-OUTS
-# The tile grid keeps M7 off the middle third of xp_vport, M8 off the band of the window's M8 straps and M9 off
-# the band of its M9 straps.
+# The tile grid keeps M7 off the middle third from the south edge of xp_vport to the north edge, where the north
+# link and its buffers run, M8 off the band of the window's M8 straps and M9 off the band of its M9 straps.
 set obstructions [keep_out [list \
-  [list M7 [expr {$side / 3}] $vport_y0 [expr {2 * $side / 3}] $vport_y1] \
+  [list M7 [expr {$side / 3}] $vport_y0 [expr {2 * $side / 3}] $side] \
   [list M8 [expr {$rows_x0 - $wide_strap_spacing}] [expr {$rows_y0 - $wide_strap_spacing}] \
     [expr {$rows_x1 + $wide_strap_spacing}] [expr {$rows_y1 + $wide_strap_spacing}]] \
   [list M9 [expr {$columns_x0 - $wide_strap_spacing}] [expr {$columns_y0 - $wide_strap_spacing}] \

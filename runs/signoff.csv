@@ -33,15 +33,15 @@ xp_top,wire_length_um,1.14504e+06
 xp_vport,bench_cycles,4075
 xp_vport,bench_latency_cycles,4
 xp_vport,bench_port_gbps,360.04
-xp_vport,cell_area_um2,3514.47
-xp_vport,core_area_um2,8436.41
-xp_vport,die_area_um2,8837.89
+xp_vport,cell_area_um2,3491.3
+xp_vport,core_area_um2,8535.9
+xp_vport,die_area_um2,8939.71
 xp_vport,excepted_endpoints,0
 xp_vport,exceptions,3
-xp_vport,hold_slack_ns,0.009619
+xp_vport,hold_slack_ns,0.006273
 xp_vport,period_ns,0.8888
-xp_vport,power_mw,54.3672
-xp_vport,setup_slack_ns,-0.02384
+xp_vport,power_mw,54.3078
+xp_vport,setup_slack_ns,0.009367
 xp_vport,synth_cells,18390
 xp_vport,timed_endpoints,21662
-xp_vport,wire_length_um,169819
+xp_vport,wire_length_um,171685
