@@ -154,3 +154,31 @@ Not passed or not checked
   allocator loop across the hierarchy is not measured.
 * The allocator loop's and the crossbar's budgets were not moved. Setup keeps 3.1 ps in ``xp_port``, on the link
   inputs.
+
+Width of ``xp_vport`` for the tile
+----------------------------------
+
+The tile can centre ``xp_vport`` exactly and keep every partition pin on a
+track for only a few partition widths (the plan's Floorplan section), so
+the outline above (95.53 um) was changed to a fixed width, and both
+partitions were built again with the committed scripts and signed off in
+whole runs (``--record``, ``build/next``, THREADS=4):
+
+=====================  ======================  ======================  ======================
+figure                 ``xp_port``             ``xp_vport``, 1,717     ``xp_vport``, 1,727
+                                               sites at 52.5%          sites at 52%
+=====================  ======================  ======================  ======================
+sign-off               SIGNOFF PASS            FAIL                    SIGNOFF PASS
+setup at SS            +3.1 ps                 -9.2 ps (4 ends)        +9.4 ps
+output setup at SS     passes                  -23.8 ps (1 end)        passes
+hold                   +4.5 ps                 not read                +6.3 ps
+slew                   passes                  18 scan enable pins     passes
+die (goal)             7,120.1 (7,270) um2     8,837.9 (9,100) um2     8,939.7 (9,100) um2
+=====================  ======================  ======================  ======================
+
+At 1,717 sites (94.878 um) the tile's side would have stayed at 261.63 um,
+but the narrower partition missed setup and slew. At 1,727 sites the side
+is 262.17 um. The layouts differ in every placed cell, so the two results
+are two samples of the same scripts rather than a trend with width. The
+runs of 1,727 sites are ``build/signoff/xp_port_final`` and
+``build/signoff/xp_vport_final``; their excerpts are in ``runs/signoff/``.
