@@ -733,24 +733,24 @@ on the same supply:
 =====  ==========  ======
 row    columns     rail
 =====  ==========  ======
-2      5 and 20    VSS
-2      9 and 16    VDD
-9      1 and 24    VSS
-9      5 and 20    VDD
-9      9 and 16    VSS
-16     1 and 24    VDD
-16     5 and 20    VSS
-16     9 and 16    VDD
-23     1 and 24    VSS
-23     5 and 20    VDD
-23     9 and 16    VSS
+2      5 and 20    VDD
+2      9 and 16    VSS
+9      1 and 24    VDD
+9      5 and 20    VSS
+9      9 and 16    VDD
+16     1 and 24    VSS
+16     5 and 20    VDD
+16     9 and 16    VSS
+23     1 and 24    VDD
+23     5 and 20    VSS
+23     9 and 16    VDD
 =====  ==========  ======
 
 Each site's nearest neighbour on its rail is 16.8 to 19.3 um away. The
 sites form a lattice of 4 rows by 6 columns with the rails alternating, and
 one corner pair of it (row 2, columns 1 and 24, nearest the feed points
 outside the window) holds bond pins, since only 11 pairs are free. This
-leaves 10 VDD and 12 VSS terminals.
+leaves 12 VDD and 10 VSS terminals.
 
 ``xp_vport``'s M6 straps come as a VSS and VDD pair, 0.288 um wide and
 0.096 um apart, centred on every grid line between two rows of sites and
