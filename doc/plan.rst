@@ -478,17 +478,41 @@ channel (16 entries of 320 bits) to keep one channel at full rate, and the
 Floorplan
 ---------
 
-The tile is square. The four ``xp_port`` instances stand flush in its
-corners, ``xp_vport`` stands on the tile's north-south centre line under the
-bond window, and a strip of the top's own rows runs along the north edge
-above it. The floorplan script derives the side from the partitions' outlines,
+The tile is square. The four ``xp_port`` instances stand in its corners,
+``xp_vport`` stands on the tile's north-south centre line under the bond
+window, and a strip of the top's own rows runs along the north edge above
+it. The floorplan script derives the side from the partitions' outlines,
 the tracks of their pins and the wire count of the horizontal arm. The sizes
-below are those of the floorplan stage of 2026-12-21 in ``build/next``
-(uncommitted work), on today's partitions.
+below are those of the floorplan stage of 2026-12-21 in ``build/next``, on
+the partitions of that day's whole sign-off runs.
 
 =============================  ======================================  ===================
 item                           derivation                              size
-=============================  ======================================  ============
+=============================  ======================================  ===================
+``xp_port``                    synthesized area and macros at 54%      80.892 x 88.020 um
+``xp_vport``                   placed area and macros at 52% on a      95.418 x 93.690 um
+                               width of 1,727 sites (below)
+vertical arm                   side less two ``xp_port`` widths,       100.386 um
+                               ``xp_vport`` centred, east ports
+                               0.036 um back from the edge
+centre                         2 x 1,353 ``xp_port`` pins on 55% of    76.908 um
+                               the 64.2 horizontal tracks per um       (76.59 needed)
+                               (M2, M4, M6), from the south ports up
+                               to the south edge of ``xp_vport``
+horizontal arm                 side less two ``xp_port`` heights       86.130 um
+north strip                    9 rows for 654 buffers, the 1.08 um     3.552 um
+                               halo, and the M6 step of ``xp_vport``
+tile                           least whole rows that meet all of the   262.170 um
+                               above and put every partition pin on a  (971 rows)
+                               track, at most 262.68 um
+bond window                    26 x 26 sites at 2.4 um                 62.4 um
+=============================  ======================================  ===================
+
+The tile covers 68,733 um2 against the outline goal of 69,000 um2.
+``xp_vport`` (164.928 to 258.618 um) reaches 9.2 um below the top of the
+horizontal arm (174.150 um), so the centre's east-west tracks are counted
+from the partition's real south edge.
+
 Placement adds taps and repair buffers to ``xp_vport``, 4.6% over its
 synthesized cells with their scan twins (3,255.3 against 3,112.2 um2 on the
 frozen netlist), so its outline is sized on the synthesized area times
@@ -497,9 +521,9 @@ buffers add (2,476.5 against 2,472.7 um2), and the synthesized area serves.
 
 The width of ``xp_vport`` is fixed at 1,727 sites (95.418 um with its
 margins). The tile's side must put every pin of all four ``xp_port``
-placements on a track, with any second track pattern at least 3/8 of a
-pitch from the kit's, and ``xp_vport`` exactly on the tile's centre line.
-Only a few partition widths find such a side under the outline goal.
+placements on a track, and ``xp_vport`` exactly on the tile's centre line,
+and only a few partition widths find such a side under the outline goal
+(Tile side, below).
 
 * ``u_port_n`` is placed north-west at R0, ``u_port_e`` north-east at MY,
   ``u_port_s`` south-east at R180 and ``u_port_w`` south-west at MX. All
@@ -519,7 +543,7 @@ A partition's pins lie on its own tracks, which have the kit's offsets, and
 the router reaches no pin off the tracks of its layer. Three rules follow.
 
 * The side is a whole number of rows (0.27 um).
-* A mirrored east port, flush with the edge, puts a pin at the side less the
+* A mirrored east port next to the edge puts a pin at its own east edge less the
   pin's own offset. Its M3 pins meet the M3 tracks only when the side is an
   odd number of rows. No side puts its M5 pins on the kit's M5 tracks as well,
   so M5 carries a second pattern of tracks through them.
@@ -530,14 +554,15 @@ the router reaches no pin off the tracks of its layer. Three rules follow.
   M6 tracks.
 
 Together these leave at most one side in every 16 rows (4.32 um) for a given
-width of ``xp_vport``. The detailed router also found no access point for
-1,162 mirrored M5 pins when their second pattern lay 6 nm from the kit's
-(side 261.63 um), so a second pattern must stand at least 18 nm (3/8 of a
-pitch) from the first. Of the possible widths of ``xp_vport`` from 94.0 to
-95.5 um, only 94.014, 94.338, 94.554, 94.878 and 95.418 um find a side up to
-262.68 um. 95.418 um (1,727 sites of core) gives a side of 262.17 um (971
-rows, 68,733 um2), with the second M5 pattern 18 nm from the kit's and a
-centre of 76.9 um.
+width of ``xp_vport``. The detailed router then found no access point for
+1,162 mirrored M5 pins whose second pattern lay 18 nm after the kit's, and
+found them at 30 nm (5/8 of a pitch) after it, as in the tiles routed
+before. The east ports therefore stand back from the edge by whole M3
+pitches until their M5 pattern lies there. Of the possible widths of
+``xp_vport`` from 94.0 to 95.5 um, only 94.014, 94.338, 94.554, 94.878 and
+95.418 um find a side up to 262.68 um. 95.418 um (1,727 sites of core)
+gives a side of 262.17 um (971 rows, 68,733 um2), with the east ports
+0.036 um back from the edge and a centre of 76.9 um.
 
 North strip
 ~~~~~~~~~~~
@@ -672,8 +697,7 @@ the larger current and the smaller allowance (1.5% is 9.45 mV). M8 and M9
 are taken at 0.4 ohm/sq, as the sign-off extraction gives them, and the
 via cuts at the kit's 8.2 ohm (V6, V7) and 6.3 ohm (V8).
 
-=============================  ==========================================  =======
-
+=============================  ==========================================  ==============
 item                           derivation                                  value
 =============================  ==========================================  ==============
 opening over a terminal        0.416 um terminal and 0.08 um on each side  0.576 um
@@ -708,7 +732,7 @@ layer's least width, so that each takes only one track of the north link.
 Sign-off's run of the top draws each partition's current from the middle
 of its M6 pins rather than from its whole area, so that its drop at a
 partition's centre line is higher than these estimates.
-=======
+
 Bond sites
 ~~~~~~~~~~
 
