@@ -84,6 +84,19 @@ date        level     stage   WNS (ps)  TNS (ns)    hold      overflow  DRC    a
 2026-12-21  xp_top    route   -59.1     -3.15       +5.0      0         657    7084    final: C with the output
                                                                                        port nets named as ports
 2026-12-21  xp_top    eco     -42.2     -2.97       +5.6      n/a       4      7087    final, ECO stage
+2026-12-21  xp_top    eco     -0.6      -0.001      +3.7      n/a       0      n/a     the final tile's route,
+                                                                                       clock feeds balanced in
+                                                                                       the ECO stage (trial)
+2026-12-21  xp_port   route   -23.4     -1.16       +8.6      0         0      2746    grant registers on a late
+                                                                                       leaf, BUFx4f input buffers
+2026-12-21  xp_port   eco     -4.3      -0.02       +4.8      n/a       0      2757    the same, signed off
+2026-12-21  xp_vport  eco     -39.3     -0.15       +10.0     n/a       0      n/a     1,717 sites at 52.5%
+2026-12-21  xp_vport  route   -14.5     -0.12       +3.8      0         0      3533    1,727 sites at 52%
+2026-12-21  xp_vport  eco     -5.2      -0.03       +6.1      n/a       0      3535    the same, signed off
+2026-12-21  xp_top    route   -52.5     -1.51       +4.2      0         4067   7971    north strip, window grid,
+                                                                                       every port buffered,
+                                                                                       scan enable tree
+2026-12-21  xp_top    eco     -50.6     -1.87       +1.9      n/a       2123   7972    the same, ECO stage
 ==========  ========  ======  ========  ==========  ========  ========  =====  ======  ==========================
 
 Sign-off
@@ -106,6 +119,12 @@ xp_top    run C's layout, output port     whole,    structure, equiv, rtl (port 
                                                     electrical; stopped before drc, ir, power, gatesim
 xp_top    final tile (nets named)         whole     lvs, routing (one short, 4 M7 markers), ir,
                                                     slack, electrical, levels
+xp_port   grant registers on a late leaf  whole     none (SIGNOFF PASS)
+xp_vport  1,717 sites at 52.5%            whole     slack (-9.2 ps), electrical (18 slews)
+xp_vport  1,727 sites at 52%              whole     none (SIGNOFF PASS)
+xp_top    north strip, window grid,       partial   slack (-54.6 ps), electrical (5 slews, bond
+          every port buffered                       ports), routing (1,544 markers), ir (7.85%,
+                                                    8.27%)
 ========  ==============================  ========  =================================================
 
 The gatesim failure came from a bench that did not build while it was being edited. The last ``xp_vport`` run
@@ -127,3 +146,12 @@ Records
 * ``2026-12-21-second-budgets.rst``: the second crossbar budget and the partitions' ECO stage.
 * ``2026-12-21-tile-reroute.rst``: port buffers, the slew limit and a whole route after repair on the tile.
 * ``2026-12-21-mutant-survivors.rst``: why the top bench's six surviving mutants cannot be seen at the pins.
+* ``2026-12-21-partition-closure.rst``: the partitions' setup at the grant registers, ``xp_vport``'s outline and
+  bond sites, and their passing whole runs.
+* ``2026-12-21-clock-feeds.rst``: the partitions' clock feeds balanced again on the routed tile.
+* ``2026-12-21-tile-floorplan.rst``: the north strip, the exact bond grid and the pin groups.
+* ``2026-12-21-window-grid.rst``: the M8 and M9 mesh through the bond window and the VSS end strap.
+* ``2026-12-21-port-buffers.rst``: a buffer at every tile port and the link repeater stations.
+* ``2026-12-21-scan-enable.rst``: the designed scan enable tree of the tile.
+* ``2026-12-21-handoff.rst``: the hand-off views and their staleness check.
+* ``2026-12-21-tile-closure.rst``: the tile of all of the above, routed, and its partial sign-off.

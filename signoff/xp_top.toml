@@ -98,310 +98,323 @@ reason = "snapshot counts change only in a snapshot handshake, which has complet
 # tile's M9 straps beyond the bond window, and each supply terminal in the window.
 [power]
 sources.VDD = [
-  ["M9", 7.600, 10.000],
-  ["M9", 7.600, 30.000],
-  ["M9", 7.600, 50.000],
-  ["M9", 7.600, 70.000],
-  ["M9", 7.600, 90.000],
-  ["M9", 7.600, 110.000],
-  ["M9", 7.600, 130.000],
-  ["M9", 7.600, 150.000],
-  ["M9", 7.600, 170.000],
-  ["M9", 7.600, 190.000],
-  ["M9", 7.600, 210.000],
-  ["M9", 7.600, 230.000],
-  ["M9", 27.600, 10.000],
-  ["M9", 27.600, 30.000],
-  ["M9", 27.600, 50.000],
-  ["M9", 27.600, 70.000],
-  ["M9", 27.600, 90.000],
-  ["M9", 27.600, 110.000],
-  ["M9", 27.600, 130.000],
-  ["M9", 27.600, 150.000],
-  ["M9", 27.600, 170.000],
-  ["M9", 27.600, 190.000],
-  ["M9", 27.600, 210.000],
-  ["M9", 27.600, 230.000],
-  ["M9", 47.600, 10.000],
-  ["M9", 47.600, 30.000],
-  ["M9", 47.600, 50.000],
-  ["M9", 47.600, 70.000],
-  ["M9", 47.600, 90.000],
-  ["M9", 47.600, 110.000],
-  ["M9", 47.600, 130.000],
-  ["M9", 47.600, 150.000],
-  ["M9", 47.600, 170.000],
-  ["M9", 47.600, 190.000],
-  ["M9", 47.600, 210.000],
-  ["M9", 47.600, 230.000],
-  ["M9", 67.600, 10.000],
-  ["M9", 67.600, 30.000],
-  ["M9", 67.600, 50.000],
-  ["M9", 67.600, 70.000],
-  ["M9", 67.600, 90.000],
-  ["M9", 67.600, 110.000],
-  ["M9", 67.600, 130.000],
-  ["M9", 67.600, 150.000],
-  ["M9", 67.600, 170.000],
-  ["M9", 67.600, 190.000],
-  ["M9", 67.600, 210.000],
-  ["M9", 67.600, 230.000],
-  ["M9", 87.600, 10.000],
-  ["M9", 87.600, 30.000],
-  ["M9", 87.600, 50.000],
-  ["M9", 87.600, 70.000],
-  ["M9", 87.600, 90.000],
-  ["M9", 87.600, 110.000],
-  ["M9", 87.600, 130.000],
-  ["M9", 87.600, 150.000],
-  ["M9", 87.600, 170.000],
-  ["M9", 87.600, 190.000],
-  ["M9", 87.600, 210.000],
-  ["M9", 87.600, 230.000],
-  ["M9", 107.600, 10.000],
-  ["M9", 107.600, 30.000],
-  ["M9", 107.600, 50.000],
-  ["M9", 107.600, 70.000],
-  ["M9", 107.600, 90.000],
-  ["M9", 107.600, 110.000],
-  ["M9", 107.600, 130.000],
-  ["M9", 127.600, 10.000],
-  ["M9", 127.600, 30.000],
-  ["M9", 127.600, 50.000],
-  ["M9", 127.600, 70.000],
-  ["M9", 127.600, 90.000],
-  ["M9", 127.600, 110.000],
-  ["M9", 127.600, 130.000],
-  ["M9", 147.600, 10.000],
-  ["M9", 147.600, 30.000],
-  ["M9", 147.600, 50.000],
-  ["M9", 147.600, 70.000],
-  ["M9", 147.600, 90.000],
-  ["M9", 147.600, 110.000],
-  ["M9", 147.600, 130.000],
-  ["M9", 167.600, 10.000],
-  ["M9", 167.600, 30.000],
-  ["M9", 167.600, 50.000],
-  ["M9", 167.600, 70.000],
-  ["M9", 167.600, 90.000],
-  ["M9", 167.600, 110.000],
-  ["M9", 167.600, 130.000],
-  ["M9", 167.600, 150.000],
-  ["M9", 167.600, 170.000],
-  ["M9", 167.600, 190.000],
-  ["M9", 167.600, 210.000],
-  ["M9", 167.600, 230.000],
-  ["M9", 187.600, 10.000],
-  ["M9", 187.600, 30.000],
-  ["M9", 187.600, 50.000],
-  ["M9", 187.600, 70.000],
-  ["M9", 187.600, 90.000],
-  ["M9", 187.600, 110.000],
-  ["M9", 187.600, 130.000],
-  ["M9", 187.600, 150.000],
-  ["M9", 187.600, 170.000],
-  ["M9", 187.600, 190.000],
-  ["M9", 187.600, 210.000],
-  ["M9", 187.600, 230.000],
-  ["M9", 207.600, 10.000],
-  ["M9", 207.600, 30.000],
-  ["M9", 207.600, 50.000],
-  ["M9", 207.600, 70.000],
-  ["M9", 207.600, 90.000],
-  ["M9", 207.600, 110.000],
-  ["M9", 207.600, 130.000],
-  ["M9", 207.600, 150.000],
-  ["M9", 207.600, 170.000],
-  ["M9", 207.600, 190.000],
-  ["M9", 207.600, 210.000],
-  ["M9", 207.600, 230.000],
-  ["M9", 227.600, 10.000],
-  ["M9", 227.600, 30.000],
-  ["M9", 227.600, 50.000],
-  ["M9", 227.600, 70.000],
-  ["M9", 227.600, 90.000],
-  ["M9", 227.600, 110.000],
-  ["M9", 227.600, 130.000],
-  ["M9", 227.600, 150.000],
-  ["M9", 227.600, 170.000],
-  ["M9", 227.600, 190.000],
-  ["M9", 227.600, 210.000],
-  ["M9", 227.600, 230.000],
-  ["M9", 247.600, 10.000],
-  ["M9", 247.600, 30.000],
-  ["M9", 247.600, 50.000],
-  ["M9", 247.600, 70.000],
-  ["M9", 247.600, 90.000],
-  ["M9", 247.600, 110.000],
-  ["M9", 247.600, 130.000],
-  ["M9", 247.600, 150.000],
-  ["M9", 247.600, 170.000],
-  ["M9", 247.600, 190.000],
-  ["M9", 247.600, 210.000],
-  ["M9", 247.600, 230.000],
-  ["M7", 103.599, 239.872],
-  ["M7", 153.999, 239.872],
-  ["M7", 108.399, 239.872],
-  ["M7", 149.199, 239.872],
-  ["M7", 113.199, 239.872],
-  ["M7", 144.399, 239.872],
-  ["M7", 117.999, 239.872],
-  ["M7", 139.599, 239.872],
-  ["M7", 122.799, 239.872],
-  ["M7", 134.799, 239.872],
-  ["M7", 127.599, 239.872],
-  ["M7", 129.999, 239.872],
+  ["M9", 12.385, 30.000],
+  ["M9", 12.385, 50.000],
+  ["M9", 12.385, 70.000],
+  ["M9", 12.385, 90.000],
+  ["M9", 12.385, 110.000],
+  ["M9", 12.385, 130.000],
+  ["M9", 12.385, 150.000],
+  ["M9", 12.385, 170.000],
+  ["M9", 12.385, 190.000],
+  ["M9", 12.385, 210.000],
+  ["M9", 12.385, 230.000],
+  ["M9", 12.385, 250.000],
+  ["M9", 32.385, 30.000],
+  ["M9", 32.385, 50.000],
+  ["M9", 32.385, 70.000],
+  ["M9", 32.385, 90.000],
+  ["M9", 32.385, 110.000],
+  ["M9", 32.385, 130.000],
+  ["M9", 32.385, 150.000],
+  ["M9", 32.385, 170.000],
+  ["M9", 32.385, 190.000],
+  ["M9", 32.385, 210.000],
+  ["M9", 32.385, 230.000],
+  ["M9", 32.385, 250.000],
+  ["M9", 52.385, 30.000],
+  ["M9", 52.385, 50.000],
+  ["M9", 52.385, 70.000],
+  ["M9", 52.385, 90.000],
+  ["M9", 52.385, 110.000],
+  ["M9", 52.385, 130.000],
+  ["M9", 52.385, 150.000],
+  ["M9", 52.385, 170.000],
+  ["M9", 52.385, 190.000],
+  ["M9", 52.385, 210.000],
+  ["M9", 52.385, 230.000],
+  ["M9", 52.385, 250.000],
+  ["M9", 72.385, 30.000],
+  ["M9", 72.385, 50.000],
+  ["M9", 72.385, 70.000],
+  ["M9", 72.385, 90.000],
+  ["M9", 72.385, 110.000],
+  ["M9", 72.385, 130.000],
+  ["M9", 72.385, 150.000],
+  ["M9", 72.385, 170.000],
+  ["M9", 72.385, 190.000],
+  ["M9", 72.385, 210.000],
+  ["M9", 72.385, 230.000],
+  ["M9", 72.385, 250.000],
+  ["M9", 92.385, 30.000],
+  ["M9", 92.385, 50.000],
+  ["M9", 92.385, 70.000],
+  ["M9", 92.385, 90.000],
+  ["M9", 92.385, 110.000],
+  ["M9", 92.385, 130.000],
+  ["M9", 92.385, 150.000],
+  ["M9", 92.385, 170.000],
+  ["M9", 92.385, 190.000],
+  ["M9", 92.385, 210.000],
+  ["M9", 92.385, 230.000],
+  ["M9", 92.385, 250.000],
+  ["M9", 112.385, 30.000],
+  ["M9", 112.385, 50.000],
+  ["M9", 112.385, 70.000],
+  ["M9", 112.385, 90.000],
+  ["M9", 112.385, 110.000],
+  ["M9", 112.385, 130.000],
+  ["M9", 112.385, 150.000],
+  ["M9", 132.385, 30.000],
+  ["M9", 132.385, 50.000],
+  ["M9", 132.385, 70.000],
+  ["M9", 132.385, 90.000],
+  ["M9", 132.385, 110.000],
+  ["M9", 132.385, 130.000],
+  ["M9", 132.385, 150.000],
+  ["M9", 152.385, 30.000],
+  ["M9", 152.385, 50.000],
+  ["M9", 152.385, 70.000],
+  ["M9", 152.385, 90.000],
+  ["M9", 152.385, 110.000],
+  ["M9", 152.385, 130.000],
+  ["M9", 152.385, 150.000],
+  ["M9", 172.385, 30.000],
+  ["M9", 172.385, 50.000],
+  ["M9", 172.385, 70.000],
+  ["M9", 172.385, 90.000],
+  ["M9", 172.385, 110.000],
+  ["M9", 172.385, 130.000],
+  ["M9", 172.385, 150.000],
+  ["M9", 172.385, 170.000],
+  ["M9", 172.385, 190.000],
+  ["M9", 172.385, 210.000],
+  ["M9", 172.385, 230.000],
+  ["M9", 172.385, 250.000],
+  ["M9", 192.385, 30.000],
+  ["M9", 192.385, 50.000],
+  ["M9", 192.385, 70.000],
+  ["M9", 192.385, 90.000],
+  ["M9", 192.385, 110.000],
+  ["M9", 192.385, 130.000],
+  ["M9", 192.385, 150.000],
+  ["M9", 192.385, 170.000],
+  ["M9", 192.385, 190.000],
+  ["M9", 192.385, 210.000],
+  ["M9", 192.385, 230.000],
+  ["M9", 192.385, 250.000],
+  ["M9", 212.385, 30.000],
+  ["M9", 212.385, 50.000],
+  ["M9", 212.385, 70.000],
+  ["M9", 212.385, 90.000],
+  ["M9", 212.385, 110.000],
+  ["M9", 212.385, 130.000],
+  ["M9", 212.385, 150.000],
+  ["M9", 212.385, 170.000],
+  ["M9", 212.385, 190.000],
+  ["M9", 212.385, 210.000],
+  ["M9", 212.385, 230.000],
+  ["M9", 212.385, 250.000],
+  ["M9", 232.385, 30.000],
+  ["M9", 232.385, 50.000],
+  ["M9", 232.385, 70.000],
+  ["M9", 232.385, 90.000],
+  ["M9", 232.385, 110.000],
+  ["M9", 232.385, 130.000],
+  ["M9", 232.385, 150.000],
+  ["M9", 232.385, 170.000],
+  ["M9", 232.385, 190.000],
+  ["M9", 232.385, 210.000],
+  ["M9", 232.385, 230.000],
+  ["M9", 232.385, 250.000],
+  ["M9", 252.385, 30.000],
+  ["M9", 252.385, 50.000],
+  ["M9", 252.385, 70.000],
+  ["M9", 252.385, 90.000],
+  ["M9", 252.385, 110.000],
+  ["M9", 252.385, 130.000],
+  ["M9", 252.385, 150.000],
+  ["M9", 252.385, 170.000],
+  ["M9", 252.385, 190.000],
+  ["M9", 252.385, 210.000],
+  ["M9", 252.385, 230.000],
+  ["M9", 252.385, 250.000],
+  ["M7", 113.085, 186.573],
+  ["M7", 149.085, 186.573],
+  ["M7", 103.485, 203.373],
+  ["M7", 158.685, 203.373],
+  ["M7", 122.685, 203.373],
+  ["M7", 139.485, 203.373],
+  ["M7", 113.085, 220.173],
+  ["M7", 149.085, 220.173],
+  ["M7", 103.485, 236.973],
+  ["M7", 158.685, 236.973],
+  ["M7", 122.685, 236.973],
+  ["M7", 139.485, 236.973],
 ]
 sources.VSS = [
-  ["M9", 5.000, 10.000],
-  ["M9", 5.000, 30.000],
-  ["M9", 5.000, 50.000],
-  ["M9", 5.000, 70.000],
-  ["M9", 5.000, 90.000],
-  ["M9", 5.000, 110.000],
-  ["M9", 5.000, 130.000],
-  ["M9", 5.000, 150.000],
-  ["M9", 5.000, 170.000],
-  ["M9", 5.000, 190.000],
-  ["M9", 5.000, 210.000],
-  ["M9", 5.000, 230.000],
-  ["M9", 25.000, 10.000],
-  ["M9", 25.000, 30.000],
-  ["M9", 25.000, 50.000],
-  ["M9", 25.000, 70.000],
-  ["M9", 25.000, 90.000],
-  ["M9", 25.000, 110.000],
-  ["M9", 25.000, 130.000],
-  ["M9", 25.000, 150.000],
-  ["M9", 25.000, 170.000],
-  ["M9", 25.000, 190.000],
-  ["M9", 25.000, 210.000],
-  ["M9", 25.000, 230.000],
-  ["M9", 45.000, 10.000],
-  ["M9", 45.000, 30.000],
-  ["M9", 45.000, 50.000],
-  ["M9", 45.000, 70.000],
-  ["M9", 45.000, 90.000],
-  ["M9", 45.000, 110.000],
-  ["M9", 45.000, 130.000],
-  ["M9", 45.000, 150.000],
-  ["M9", 45.000, 170.000],
-  ["M9", 45.000, 190.000],
-  ["M9", 45.000, 210.000],
-  ["M9", 45.000, 230.000],
-  ["M9", 65.000, 10.000],
-  ["M9", 65.000, 30.000],
-  ["M9", 65.000, 50.000],
-  ["M9", 65.000, 70.000],
-  ["M9", 65.000, 90.000],
-  ["M9", 65.000, 110.000],
-  ["M9", 65.000, 130.000],
-  ["M9", 65.000, 150.000],
-  ["M9", 65.000, 170.000],
-  ["M9", 65.000, 190.000],
-  ["M9", 65.000, 210.000],
-  ["M9", 65.000, 230.000],
-  ["M9", 85.000, 10.000],
-  ["M9", 85.000, 30.000],
-  ["M9", 85.000, 50.000],
-  ["M9", 85.000, 70.000],
-  ["M9", 85.000, 90.000],
-  ["M9", 85.000, 110.000],
-  ["M9", 85.000, 130.000],
-  ["M9", 85.000, 150.000],
-  ["M9", 85.000, 170.000],
-  ["M9", 85.000, 190.000],
-  ["M9", 85.000, 210.000],
-  ["M9", 85.000, 230.000],
-  ["M9", 105.000, 10.000],
-  ["M9", 105.000, 30.000],
-  ["M9", 105.000, 50.000],
-  ["M9", 105.000, 70.000],
-  ["M9", 105.000, 90.000],
-  ["M9", 105.000, 110.000],
-  ["M9", 105.000, 130.000],
-  ["M9", 125.000, 10.000],
-  ["M9", 125.000, 30.000],
-  ["M9", 125.000, 50.000],
-  ["M9", 125.000, 70.000],
-  ["M9", 125.000, 90.000],
-  ["M9", 125.000, 110.000],
-  ["M9", 125.000, 130.000],
-  ["M9", 145.000, 10.000],
-  ["M9", 145.000, 30.000],
-  ["M9", 145.000, 50.000],
-  ["M9", 145.000, 70.000],
-  ["M9", 145.000, 90.000],
-  ["M9", 145.000, 110.000],
-  ["M9", 145.000, 130.000],
-  ["M9", 165.000, 10.000],
-  ["M9", 165.000, 30.000],
-  ["M9", 165.000, 50.000],
-  ["M9", 165.000, 70.000],
-  ["M9", 165.000, 90.000],
-  ["M9", 165.000, 110.000],
-  ["M9", 165.000, 130.000],
-  ["M9", 165.000, 150.000],
-  ["M9", 165.000, 170.000],
-  ["M9", 165.000, 190.000],
-  ["M9", 165.000, 210.000],
-  ["M9", 165.000, 230.000],
-  ["M9", 185.000, 10.000],
-  ["M9", 185.000, 30.000],
-  ["M9", 185.000, 50.000],
-  ["M9", 185.000, 70.000],
-  ["M9", 185.000, 90.000],
-  ["M9", 185.000, 110.000],
-  ["M9", 185.000, 130.000],
-  ["M9", 185.000, 150.000],
-  ["M9", 185.000, 170.000],
-  ["M9", 185.000, 190.000],
-  ["M9", 185.000, 210.000],
-  ["M9", 185.000, 230.000],
-  ["M9", 205.000, 10.000],
-  ["M9", 205.000, 30.000],
-  ["M9", 205.000, 50.000],
-  ["M9", 205.000, 70.000],
-  ["M9", 205.000, 90.000],
-  ["M9", 205.000, 110.000],
-  ["M9", 205.000, 130.000],
-  ["M9", 205.000, 150.000],
-  ["M9", 205.000, 170.000],
-  ["M9", 205.000, 190.000],
-  ["M9", 205.000, 210.000],
-  ["M9", 205.000, 230.000],
-  ["M9", 225.000, 10.000],
-  ["M9", 225.000, 30.000],
-  ["M9", 225.000, 50.000],
-  ["M9", 225.000, 70.000],
-  ["M9", 225.000, 90.000],
-  ["M9", 225.000, 110.000],
-  ["M9", 225.000, 130.000],
-  ["M9", 225.000, 150.000],
-  ["M9", 225.000, 170.000],
-  ["M9", 225.000, 190.000],
-  ["M9", 225.000, 210.000],
-  ["M9", 225.000, 230.000],
-  ["M9", 245.000, 10.000],
-  ["M9", 245.000, 30.000],
-  ["M9", 245.000, 50.000],
-  ["M9", 245.000, 70.000],
-  ["M9", 245.000, 90.000],
-  ["M9", 245.000, 110.000],
-  ["M9", 245.000, 130.000],
-  ["M9", 245.000, 150.000],
-  ["M9", 245.000, 170.000],
-  ["M9", 245.000, 190.000],
-  ["M9", 245.000, 210.000],
-  ["M9", 245.000, 230.000],
-  ["M7", 105.999, 239.872],
-  ["M7", 151.599, 239.872],
-  ["M7", 110.799, 239.872],
-  ["M7", 146.799, 239.872],
-  ["M7", 115.599, 239.872],
-  ["M7", 141.999, 239.872],
-  ["M7", 120.399, 239.872],
-  ["M7", 137.199, 239.872],
-  ["M7", 125.199, 239.872],
-  ["M7", 132.399, 239.872],
+  ["M9", 9.785, 10.000],
+  ["M9", 9.785, 30.000],
+  ["M9", 9.785, 50.000],
+  ["M9", 9.785, 70.000],
+  ["M9", 9.785, 90.000],
+  ["M9", 9.785, 110.000],
+  ["M9", 9.785, 130.000],
+  ["M9", 9.785, 150.000],
+  ["M9", 9.785, 170.000],
+  ["M9", 9.785, 190.000],
+  ["M9", 9.785, 210.000],
+  ["M9", 9.785, 230.000],
+  ["M9", 9.785, 250.000],
+  ["M9", 29.785, 10.000],
+  ["M9", 29.785, 30.000],
+  ["M9", 29.785, 50.000],
+  ["M9", 29.785, 70.000],
+  ["M9", 29.785, 90.000],
+  ["M9", 29.785, 110.000],
+  ["M9", 29.785, 130.000],
+  ["M9", 29.785, 150.000],
+  ["M9", 29.785, 170.000],
+  ["M9", 29.785, 190.000],
+  ["M9", 29.785, 210.000],
+  ["M9", 29.785, 230.000],
+  ["M9", 29.785, 250.000],
+  ["M9", 49.785, 10.000],
+  ["M9", 49.785, 30.000],
+  ["M9", 49.785, 50.000],
+  ["M9", 49.785, 70.000],
+  ["M9", 49.785, 90.000],
+  ["M9", 49.785, 110.000],
+  ["M9", 49.785, 130.000],
+  ["M9", 49.785, 150.000],
+  ["M9", 49.785, 170.000],
+  ["M9", 49.785, 190.000],
+  ["M9", 49.785, 210.000],
+  ["M9", 49.785, 230.000],
+  ["M9", 49.785, 250.000],
+  ["M9", 69.785, 10.000],
+  ["M9", 69.785, 30.000],
+  ["M9", 69.785, 50.000],
+  ["M9", 69.785, 70.000],
+  ["M9", 69.785, 90.000],
+  ["M9", 69.785, 110.000],
+  ["M9", 69.785, 130.000],
+  ["M9", 69.785, 150.000],
+  ["M9", 69.785, 170.000],
+  ["M9", 69.785, 190.000],
+  ["M9", 69.785, 210.000],
+  ["M9", 69.785, 230.000],
+  ["M9", 69.785, 250.000],
+  ["M9", 89.785, 10.000],
+  ["M9", 89.785, 30.000],
+  ["M9", 89.785, 50.000],
+  ["M9", 89.785, 70.000],
+  ["M9", 89.785, 90.000],
+  ["M9", 89.785, 110.000],
+  ["M9", 89.785, 130.000],
+  ["M9", 89.785, 150.000],
+  ["M9", 89.785, 170.000],
+  ["M9", 89.785, 190.000],
+  ["M9", 89.785, 210.000],
+  ["M9", 89.785, 230.000],
+  ["M9", 89.785, 250.000],
+  ["M9", 109.785, 10.000],
+  ["M9", 109.785, 30.000],
+  ["M9", 109.785, 50.000],
+  ["M9", 109.785, 70.000],
+  ["M9", 109.785, 90.000],
+  ["M9", 109.785, 110.000],
+  ["M9", 109.785, 130.000],
+  ["M9", 109.785, 150.000],
+  ["M9", 129.785, 10.000],
+  ["M9", 129.785, 30.000],
+  ["M9", 129.785, 50.000],
+  ["M9", 129.785, 70.000],
+  ["M9", 129.785, 90.000],
+  ["M9", 129.785, 110.000],
+  ["M9", 129.785, 130.000],
+  ["M9", 129.785, 150.000],
+  ["M9", 149.785, 10.000],
+  ["M9", 149.785, 30.000],
+  ["M9", 149.785, 50.000],
+  ["M9", 149.785, 70.000],
+  ["M9", 149.785, 90.000],
+  ["M9", 149.785, 110.000],
+  ["M9", 149.785, 130.000],
+  ["M9", 149.785, 150.000],
+  ["M9", 169.785, 10.000],
+  ["M9", 169.785, 30.000],
+  ["M9", 169.785, 50.000],
+  ["M9", 169.785, 70.000],
+  ["M9", 169.785, 90.000],
+  ["M9", 169.785, 110.000],
+  ["M9", 169.785, 130.000],
+  ["M9", 169.785, 150.000],
+  ["M9", 169.785, 170.000],
+  ["M9", 169.785, 190.000],
+  ["M9", 169.785, 210.000],
+  ["M9", 169.785, 230.000],
+  ["M9", 169.785, 250.000],
+  ["M9", 189.785, 10.000],
+  ["M9", 189.785, 30.000],
+  ["M9", 189.785, 50.000],
+  ["M9", 189.785, 70.000],
+  ["M9", 189.785, 90.000],
+  ["M9", 189.785, 110.000],
+  ["M9", 189.785, 130.000],
+  ["M9", 189.785, 150.000],
+  ["M9", 189.785, 170.000],
+  ["M9", 189.785, 190.000],
+  ["M9", 189.785, 210.000],
+  ["M9", 189.785, 230.000],
+  ["M9", 189.785, 250.000],
+  ["M9", 209.785, 10.000],
+  ["M9", 209.785, 30.000],
+  ["M9", 209.785, 50.000],
+  ["M9", 209.785, 70.000],
+  ["M9", 209.785, 90.000],
+  ["M9", 209.785, 110.000],
+  ["M9", 209.785, 130.000],
+  ["M9", 209.785, 150.000],
+  ["M9", 209.785, 170.000],
+  ["M9", 209.785, 190.000],
+  ["M9", 209.785, 210.000],
+  ["M9", 209.785, 230.000],
+  ["M9", 209.785, 250.000],
+  ["M9", 229.785, 10.000],
+  ["M9", 229.785, 30.000],
+  ["M9", 229.785, 50.000],
+  ["M9", 229.785, 70.000],
+  ["M9", 229.785, 90.000],
+  ["M9", 229.785, 110.000],
+  ["M9", 229.785, 130.000],
+  ["M9", 229.785, 150.000],
+  ["M9", 229.785, 170.000],
+  ["M9", 229.785, 190.000],
+  ["M9", 229.785, 210.000],
+  ["M9", 229.785, 230.000],
+  ["M9", 229.785, 250.000],
+  ["M9", 249.785, 10.000],
+  ["M9", 249.785, 30.000],
+  ["M9", 249.785, 50.000],
+  ["M9", 249.785, 70.000],
+  ["M9", 249.785, 90.000],
+  ["M9", 249.785, 110.000],
+  ["M9", 249.785, 130.000],
+  ["M9", 249.785, 150.000],
+  ["M9", 249.785, 170.000],
+  ["M9", 249.785, 190.000],
+  ["M9", 249.785, 210.000],
+  ["M9", 249.785, 230.000],
+  ["M9", 249.785, 250.000],
+  ["M7", 122.685, 186.573],
+  ["M7", 139.485, 186.573],
+  ["M7", 113.085, 203.373],
+  ["M7", 149.085, 203.373],
+  ["M7", 103.485, 220.173],
+  ["M7", 158.685, 220.173],
+  ["M7", 122.685, 220.173],
+  ["M7", 139.485, 220.173],
+  ["M7", 113.085, 236.973],
+  ["M7", 149.085, 236.973],
 ]
