@@ -18,16 +18,16 @@ Ports and numbering
 Ports are numbered in this order everywhere (register fields, route codes,
 crossbar selects):
 
-======  ======  =====================================
-index   port    top-level prefix
-======  ======  =====================================
-0       north   ``n_``
-1       east    ``e_``
-2       south   ``s_``
-3       west    ``w_``
+======  ===============  =====================================
+index   port             top-level prefix
+======  ===============  =====================================
+0       north            ``n_``
+1       east             ``e_``
+2       south            ``s_``
+3       west             ``w_``
 4       vertical (bond)  ``z_``
-5       local   ``loc_``
-======  ======  =====================================
+5       local            ``loc_``
+======  ===============  =====================================
 
 Virtual channels are numbered 0 (request), 1 (response), 2 (snoop) and
 3 (data). Channels are independent: every buffer, credit count and credit
@@ -101,18 +101,18 @@ One flit per cycle per port. Edges are numbered from the rising edge at
 which the input register takes the flit. An uncontended flit is on the
 output pins after edge 4, so its pin-to-pin latency is 4 cycles.
 
-====  ==================================================  ===========================
-edge  stage                                               registers loaded
-====  ==================================================  ===========================
-1     input register (IR)                                  IR (valid, channel, flit)
-2     parity, route and legality from IR; write to the     head-of-line entry or macro
-      buffer macros, or bypass into a head-of-line entry;  word, route array, winner
+====  ====================================================  ===========================
+edge  stage                                                 registers loaded
+====  ====================================================  ===========================
+1     input register (IR)                                   IR (valid, channel, flit)
+2     parity, route and legality from IR; write to the      head-of-line entry or macro
+      buffer macros, or bypass into a head-of-line entry;   word, route array, winner
       allocator input stage picks a winner
-3     allocator output stage: one grant per output,        grant (input partition),
-      credit reserved at grant                             crossbar select, credit
-                                                           count (top)
-4     crossbar traversal from the granted entry            output register (OR)
-====  ==================================================  ===========================
+3     allocator output stage: one grant per output,         grant (input partition),
+      credit reserved at grant                              crossbar select, credit
+                                                            count (top)
+4     crossbar traversal from the granted entry             output register (OR)
+====  ====================================================  ===========================
 
 Input buffer
 ~~~~~~~~~~~~
@@ -458,14 +458,14 @@ Sizes
 The cells were counted at the first synthesis of each level, with every
 register kept and scan flops not yet swapped in.
 
-=================  =========  ==============  ==================  ==================
-level              planned    ``HOL_DEPTH`` 2  ``HOL_DEPTH`` 3     instances
-=================  =========  ==============  ==================  ==================
-``xp_port``        18,500     13,800          18,900              4
-``xp_vport``       19,000     17,800          23,800              1
-top (own logic)    17,000     29,200          29,200              1
-tile                          102,200         128,700
-=================  =========  ==============  ==================  ==================
+=================  =========  ================  ==================  ==================
+level              planned    ``HOL_DEPTH`` 2   ``HOL_DEPTH`` 3     instances
+=================  =========  ================  ==================  ==================
+``xp_port``        18,500     13,800            18,900              4
+``xp_vport``       19,000     17,800            23,800              1
+top (own logic)    17,000     29,200            29,200              1
+tile                          102,200           128,700
+=================  =========  ================  ==================  ==================
 
 ``HOL_DEPTH`` stays at 2, whose total (about 102,000 cells) is the nearest
 to the planned 110,000; depth 3 would give about 129,000. The planned sizes
