@@ -399,18 +399,18 @@ The routed partitions on the 45 ps floor gave these boundary slacks at SS
 (the router's extraction of each partition alone, against the first
 budgets):
 
-==================  ===========  ===========  ==========================
+==================  ===========  ============  ==========================
 port group          ``xp_port``  ``xp_vport``  note
-==================  ===========  ===========  ==========================
-``xb_out_flit``     +39.0 ps     +30.1 ps     sending side of the
-                                              crossbar
-``xb_in_flit``      -11.9 ps     +3.0 ps      receiving side; sign-off
-                                              read -16.1 ps in
-                                              ``xp_port``
-``sa_req_*``        -12.0 ps     -4.3 ps      allocator loop, out
-``sa_grant``        -3.1 ps      -2.1 ps      allocator loop, in
-``tx_flit``         -10.1 ps     n/a          link output
-==================  ===========  ===========  ==========================
+==================  ===========  ============  ==========================
+``xb_out_flit``     +39.0 ps     +30.1 ps      sending side of the
+                                               crossbar
+``xb_in_flit``      -11.9 ps     +3.0 ps       receiving side; sign-off
+                                               read -16.1 ps in
+                                               ``xp_port``
+``sa_req_*``        -12.0 ps     -4.3 ps       allocator loop, out
+``sa_grant``        -3.1 ps      -2.1 ps       allocator loop, in
+``tx_flit``         -10.1 ps     n/a           link output
+==================  ===========  ============  ==========================
 
 The receiving side of the crossbar keeps only a pin buffer and the output
 register's enable gate, and its register is clocked up to 27 ps before
