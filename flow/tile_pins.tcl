@@ -97,13 +97,17 @@ proc spread {names slots} {
   return $placed
 }
 
-proc place_on_edge {edge placed} {
+proc place_on_edge {edge placed {size {}}} {
   set side [microns [[[ord::get_db_block] getDieArea] xMax]]
   foreach entry $placed {
     lassign $entry name coordinate layer_name
     set location [dict get [list north [list $coordinate $side] south [list $coordinate 0] \
       west [list 0 $coordinate] east [list $side $coordinate]] $edge]
-    place_pin -pin_name $name -layer $layer_name -location $location -force_to_die_boundary
+    if {[llength $size]} {
+      place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+    } else {
+      place_pin -pin_name $name -layer $layer_name -location $location -force_to_die_boundary
+    }
   }
 }
 
@@ -178,8 +182,10 @@ foreach layer_name $link_layers_vertical {
   lappend slots {*}[track_slots $layer_name $pin_edge_margin [expr {$arm_x0 - $pin_edge_margin}] $strap_keepouts]
 }
 set cluster [spread [interleave {{clu_rdata_in clu_req_out}}] [lsort -real -index 0 $slots]]
-place_on_edge north $cluster
-place_on_edge south [partners $cluster {clu_rdata_in clu_rdata_out clu_req_out clu_req_in}]
+# The router reached pins of the least length at the edge over a partition through an M6 step, which shorted
+# against the partition (about 110 markers). Longer pins are met on M7 alone.
+place_on_edge north $cluster $cluster_pin_size
+place_on_edge south [partners $cluster {clu_rdata_in clu_rdata_out clu_req_out clu_req_in}] $cluster_pin_size
 
 # BOND TERMINALS
 # One M7 pin right over each bond pin of xp_vport, centred on its site of the bond grid. The grid is that of

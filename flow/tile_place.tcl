@@ -21,13 +21,31 @@ global_connect
 
 # PLACES
 # A port buffer stands in the rows nearest its pin: the north strip above xp_vport, the rows beyond u_port_n or
-# u_port_w for the cluster pins over them, the south arm's first rows, or the row of a west or east pin. The
-# link stations stand at the turn of each link, below xp_vport for the north link and at the height of
-# u_port_s's pins for the south link, and beside the partition's pins. Over a partition the top has only M7,
-# which cannot step aside, so a cell's pin on the run over it stands at its port pin's x, in the column that the
-# pin plan kept clear of the bond terminals.
+# u_port_w for the cluster pins over them, the south arm's first rows, or the row of a west or east pin. A third
+# repeater of each link output stands beside the partition's pin. The turn stations of each link spread over
+# turn_band_depth of rows, below xp_vport for the north link and from turn_band_offset above u_port_s's pins for
+# the south link, so that their runs cross the centre at many heights and not along the partitions' pin edges,
+# where the crossbar pins leave. Packed into the first 10 um, the south link's runs left 1,119 router markers at
+# u_port_s's corner. The north link's eastern bits, whose runs to u_port_n are longest, take the rows nearest
+# xp_vport. Over a partition the top has only M7, which cannot step aside, so a cell's pin on the run over it
+# stands on the run's column.
 init_row_spans
 set die [$block getDieArea]
+
+# NORTH LINK COLUMNS
+# The north link's runs over xp_vport each take a clear M7 column, in the order of their pins. Their strip buffers
+# and turn stations stand on that column, and the short wire from the pin to its buffer makes the step in the
+# strip, where M4 and M6 are free. The pins themselves stand in mesh order, on every track of the link's span,
+# and about a third of them lie over a terminal column or a supply track of the window.
+set north_ports [lsort -integer -index 1 [lmap bterm [$block getBTerms] {
+  if {![string match n_* [$bterm getName]]} continue
+  list $bterm [lindex [port_point $bterm] 0]
+}]]
+set columns [free_columns [llength $north_ports]]
+set column_of [dict create]
+foreach entry $north_ports column $columns {
+  dict set column_of [[lindex $entry 0] getName] $column
+}
 set vport_box [[lindex [partition_insts xp_vport] 0] getBBox]
 lassign [tile_arms] arm_x0 arm_x1
 set bands [dict create]
@@ -42,6 +60,9 @@ foreach {bterm buffer} $port_pairs {
   set part [expr {[microns $x] < $arm_x0 ? "west" : ([microns $x] > $arm_x1 ? "east" : "arm")}]
   set inner [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
   set outer [expr {$inner eq "Y" ? "A" : "Y"}]
+  if {[dict exists $column_of [$bterm getName]]} {
+    set x [dict get $column_of [$bterm getName]]
+  }
   dict lappend bands "$edge $part" [list $buffer $x [expr {$part eq "arm" ? $inner : $outer}]]
 }
 set turns [dict create n {} s {}]
@@ -50,6 +71,9 @@ dict for {name station} $stations {
   set prefix [string index $name 0]
   set bterm [$block findBTerm $name]
   lassign [port_point $bterm] x
+  if {[dict exists $column_of $name]} {
+    set x [dict get $column_of $name]
+  }
   dict lappend turns $prefix [list [dict get $station turn] $x [expr {[$bterm getIoType] eq "INPUT" ? "A" : "Y"}]]
   if {[dict exists $station partition]} {
     set repeater [dict get $station partition]
@@ -68,12 +92,37 @@ set reaches [list \
   "south arm" [place_band [dict get $bands "south arm"] [$die yMin] up] \
   "west edge" [place_side [dict get $sides west] west] \
   "east edge" [place_side [dict get $sides east] east] \
-  "north turn" [place_band [dict get $turns n] [$vport_box yMin] down] \
-  "south turn" [place_band [dict get $turns s] [[dict get $partition_boxes u_port_s] yMax] up] \
+  "north turn" [place_band [dict get $turns n] [$vport_box yMin] down $turn_band_depth west] \
+  "south turn" [place_band [dict get $turns s] [expr {[[dict get $partition_boxes u_port_s] yMax] + [dbu $turn_band_offset]}] \
+    up $turn_band_depth] \
   "beside u_port_n" [place_band [dict get $beside u_port_n] [[dict get $partition_boxes u_port_n] yMin] down] \
   "beside u_port_s" [place_band [dict get $beside u_port_s] [[dict get $partition_boxes u_port_s] yMax] up] \
   "north clusters" [place_band [dict get $bands "north west"] [[dict get $partition_boxes u_port_n] yMin] down] \
   "south clusters" [place_band [dict get $bands "south west"] [[dict get $partition_boxes u_port_w] yMax] up]]
+
+# MIDDLE STATIONS
+# Halfway between its turn station's pin and its partition pin, at the turn station's height, where the run
+# crosses the arm
+foreach part {n s} {
+  set middles {}
+  dict for {name station} $stations {
+    if {[string index $name 0] ne $part || ![dict exists $station middle]} continue
+    set turn [dict get $station turn]
+    set input [expr {[[$block findBTerm $name] getIoType] eq "INPUT"}]
+    set middle [dict get $station middle]
+    set far [expr {$input ? [[$middle findITerm Y] getNet] : [[$middle findITerm A] getNet]}]
+    set x_far {}
+    foreach iterm [$far getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || ($inst ne $middle && [string match link_repeater_* [$inst getName]])} {
+        set x_far [lindex [iterm_point $iterm] 0]
+      }
+    }
+    lassign [iterm_point [$turn findITerm [expr {$input ? "Y" : "A"}]]] x_turn y_turn
+    lappend middles [list $middle [expr {($x_turn + $x_far) / 2}] $y_turn]
+  }
+  lappend reaches "[dict get {n north s south} $part] middle" [place_points $middles A]
+}
 
 # KEPT NETS
 # A bond net is one via from its terminal down to xp_vport, and the wire from each port to its buffer stays as
@@ -151,7 +200,10 @@ foreach line [list \
 close $report
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# The placer swells cells where the global route asks for more than routability_target of the tracks. Its default
+# of 1.0 left the centre at up to 166% of what detailed routing fills with ease.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target \
+  -density $place_density
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] tile_scan.tcl]

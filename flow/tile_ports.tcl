@@ -118,9 +118,9 @@ proc insert_port_buffers {} {
 
 # LINK REPEATERS
 # The north and south links get a station where they turn between the vertical run along the arm and the
-# horizontal run to their partition's pins, and their outputs a third one beside those pins, so that the
-# partition's own output buffer drives only a short wire. Returns {port {role repeater ...} ...} with the roles
-# turn and partition.
+# horizontal run to their partition's pins, a second one halfway along that run where it reaches a partition, and
+# their outputs a third one beside those pins, so that the partition's own output buffer drives only a short wire. Returns
+# {port {role repeater ...} ...} with the roles turn, middle and partition.
 proc insert_link_repeaters {pairs prefix} {
   set stations {}
   foreach {bterm buffer} $pairs {
@@ -132,16 +132,67 @@ proc insert_link_repeaters {pairs prefix} {
         set iterm
       }]
       set turn [insert_repeater $net $loads]
-      dict set stations [$bterm getName] [list turn $turn]
+      set partition_loads [lmap iterm $loads {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        set iterm
+      }]
+      if {![llength $partition_loads]} {
+        dict set stations [$bterm getName] [list turn $turn]
+        continue
+      }
+      set middle [insert_repeater [[$turn findITerm Y] getNet] $loads]
+      dict set stations [$bterm getName] [list turn $turn middle $middle]
     } else {
       set input [$buffer findITerm A]
       set turn [insert_repeater [$input getNet] [list $input]]
       set input [$turn findITerm A]
+      set middle [insert_repeater [$input getNet] [list $input]]
+      set input [$middle findITerm A]
       set partition [insert_repeater [$input getNet] [list $input]]
-      dict set stations [$bterm getName] [list turn $turn partition $partition]
+      dict set stations [$bterm getName] [list turn $turn middle $middle partition $partition]
     }
   }
   return $stations
+}
+
+# COLUMNS OVER XP_VPORT
+# M7 tracks that run clear down the whole of xp_vport and the centre below it: away from the bond terminal
+# columns, the window's supply tracks beside them and the M7 straps. Returns the given number of them nearest to
+# the tile's centre line, in rising x, in database units.
+proc free_columns {count} {
+  set layer [[ord::get_db_tech] findLayer $::bond_layer]
+  set keepouts {}
+  set half [dbu [expr {$::window_track_clearance + $::window_track_width / 2}]]
+  incr half [$layer getPitch]
+  foreach x [lsort -real -unique [lmap pin [bond_pins] {lindex $pin 2}]] {
+    lappend keepouts [list [expr {[dbu $x] - $half}] [expr {[dbu $x] + $half}]]
+  }
+  set half [dbu [expr {$::m7_strap_width / 2 + $::strap_pin_clearance}]]
+  foreach x [m7_strap_centres] {
+    lappend keepouts [list [expr {[dbu $x] - $half}] [expr {[dbu $x] + $half}]]
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  lassign [[[ord::get_db_block] findTrackGrid $layer] getGridPatternX 0] origin tracks step
+  set free {}
+  for {set index 0} {$index < $tracks} {incr index} {
+    set x [expr {$origin + $index * $step}]
+    set clear 1
+    foreach span $keepouts {
+      if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free [list $x [expr {abs($x - $centre)}]]
+    }
+  }
+  set nearest [lrange [lsort -integer -index 1 $free] 0 [expr {$count - 1}]]
+  if {[llength $nearest] < $count} {
+    error "[llength $nearest] clear M7 columns over xp_vport for $count runs"
+  }
+  lsort -integer [lmap column $nearest {lindex $column 0}]
 }
 
 # ROWS
@@ -189,8 +240,9 @@ proc take_span {y x0 x1} {
 }
 
 # Row levels next to a line y, going away from it: the first level beyond the line whose rows overlap x0 to x1,
-# and the levels that follow it without a gap, until their free width between x0 and x1 reaches the need
-proc row_levels {line direction x0 x1 need} {
+# and the levels that follow it without a gap, until their free width between x0 and x1 reaches the need and they
+# reach the given depth from the line
+proc row_levels {line direction x0 x1 need {depth 0}} {
   set levels [lsort -integer [dict keys $::row_spans]]
   if {$direction eq "down"} {
     set levels [lreverse $levels]
@@ -213,7 +265,7 @@ proc row_levels {line direction x0 x1 need} {
     foreach span [dict get $::free_spans $y] {
       incr free [expr {max(0, min([lindex $span 1], $x1) - max([lindex $span 0], $x0))}]
     }
-    if {$free >= $need} break
+    if {$free >= $need && abs($y - [lindex $found 0]) + $::row_height >= $depth} break
   }
   return $found
 }
@@ -255,9 +307,10 @@ proc place_fixed {inst x y} {
 # BANDS
 # Cells along a line, each with one of its pins {inst x pin} over the point x, so that the wire on that pin keeps
 # its column: the band takes row levels until the cells would fill band_fill of their free width over the points'
-# span, and the cells take the levels in turn in the order of their points, so that neighbours stand staggered.
-# Returns the largest distance from a point to its cell's pin, in um.
-proc place_band {cells line direction} {
+# span, or the given depth in um, and the cells take the levels in turn in the order of their points, so that
+# neighbours stand staggered. With a deep end (west or east) they step instead from the line at the other end to
+# the far level at that end. Returns the largest distance from a point to its cell's pin, in um.
+proc place_band {cells line direction {depth 0} {deep_end {}}} {
   set cells [lsort -integer -index 1 $cells]
   set x0 [lindex $cells 0 1]
   set x1 [lindex $cells end 1]
@@ -268,7 +321,7 @@ proc place_band {cells line direction} {
   if {$x1 - $x0 < [dbu 1]} {
     set x1 [expr {$x0 + [dbu 1]}]
   }
-  set levels [row_levels $line $direction $x0 $x1 [expr {$width / $::band_fill}]]
+  set levels [row_levels $line $direction $x0 $x1 [expr {$width / $::band_fill}] [dbu $depth]]
   if {![llength $levels]} {
     error "no rows beside the line at [microns $line] um for [llength $cells] cells"
   }
@@ -279,7 +332,14 @@ proc place_band {cells line direction} {
     set master [$inst getMaster]
     set box [[$master findMTerm $pin] getBBox]
     set offset [expr {([$box xMin] + [$box xMax]) / 2}]
-    set aim [lindex $levels [expr {$turn % [llength $levels]}]]
+    set step [expr {$turn % [llength $levels]}]
+    if {$deep_end ne ""} {
+      set step [expr {$turn * [llength $levels] / [llength $cells]}]
+      if {$deep_end eq "west"} {
+        set step [expr {[llength $levels] - 1 - $step}]
+      }
+    }
+    set aim [lindex $levels $step]
     set slot [take_slot $levels [expr {$x - $offset}] $aim [$master getWidth]]
     if {![llength $slot]} {
       error "no room for [$inst getName] in [llength $levels] rows from [microns [lindex $levels 0]] um"
@@ -287,6 +347,29 @@ proc place_band {cells line direction} {
     place_fixed $inst {*}$slot
     set reach [expr {max($reach, abs([lindex $slot 0] + $offset - $x) + abs([lindex $slot 1] - $line))}]
     incr turn
+  }
+  microns $reach
+}
+
+# Cells each at their own point {inst x y}, with the pin's centre over x, in the free slot of the rows round y
+# nearest to the point. Returns the largest distance from a point to its cell, in um.
+proc place_points {cells pin} {
+  set reach 0
+  foreach cell $cells {
+    lassign $cell inst x y
+    set master [$inst getMaster]
+    set box [[$master findMTerm $pin] getBBox]
+    set offset [expr {([$box xMin] + [$box xMax]) / 2}]
+    set levels [lmap level [dict keys $::row_spans] {
+      if {abs($level + $::row_height / 2 - $y) > 6 * $::row_height} continue
+      set level
+    }]
+    set slot [take_slot $levels [expr {$x - $offset}] [expr {$y - $::row_height / 2}] [$master getWidth]]
+    if {![llength $slot]} {
+      error "no room for [$inst getName] near ([microns $x], [microns $y]) um"
+    }
+    place_fixed $inst {*}$slot
+    set reach [expr {max($reach, abs([lindex $slot 0] + $offset - $x) + abs([lindex $slot 1] + $::row_height / 2 - $y))}]
   }
   microns $reach
 }

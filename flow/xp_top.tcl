@@ -40,6 +40,7 @@ set bond_pin_size 0.416                ;# a width of M7's table, under the plan'
 set bond_pitch 2.4
 set pin_edge_margin 2.0
 set pin_group_clearance 1.2
+set cluster_pin_size {0.032 0.6}        ;# M7 pins over u_port_n and u_port_w
 set strap_pin_clearance 0.6             ;# a little over the global router's gcell
 
 # POWER GRID
@@ -69,3 +70,6 @@ set window_track_clearance 0.416        ;# from a terminal column's centre line 
 
 # PLACEMENT
 set place_density 0.45
+set routability_target 0.65
+set turn_band_depth 60.0                ;# um of rows over which each link's turn stations spread
+set turn_band_offset 15.0               ;# um from u_port_s's pins to the south link's first stations
