@@ -27,7 +27,8 @@ global_connect
 # the south link, so that their runs cross the centre at many heights and not along the partitions' pin edges,
 # where the crossbar pins leave. Packed into the first 10 um, the south link's runs left 1,119 router markers at
 # u_port_s's corner. The north link's eastern bits, whose runs to u_port_n are longest, take the rows nearest
-# xp_vport. Over a partition the top has only M7, which cannot step aside, so a cell's pin on the run over it
+# xp_vport. The south link's runs to and from its port buffers grow with the stations' height: over 60 um of rows
+# its outputs missed setup by 17.4 ps after routing, on runs of up to 163 um, so it takes 45 um. Over a partition the top has only M7, which cannot step aside, so a cell's pin on the run over it
 # stands on the run's column.
 init_row_spans
 set die [$block getDieArea]
@@ -92,9 +93,9 @@ set reaches [list \
   "south arm" [place_band [dict get $bands "south arm"] [$die yMin] up] \
   "west edge" [place_side [dict get $sides west] west] \
   "east edge" [place_side [dict get $sides east] east] \
-  "north turn" [place_band [dict get $turns n] [$vport_box yMin] down $turn_band_depth west] \
+  "north turn" [place_band [dict get $turns n] [$vport_box yMin] down [dict get $turn_band_depth north] west] \
   "south turn" [place_band [dict get $turns s] [expr {[[dict get $partition_boxes u_port_s] yMax] + [dbu $turn_band_offset]}] \
-    up $turn_band_depth] \
+    up [dict get $turn_band_depth south]] \
   "beside u_port_n" [place_band [dict get $beside u_port_n] [[dict get $partition_boxes u_port_n] yMin] down] \
   "beside u_port_s" [place_band [dict get $beside u_port_s] [[dict get $partition_boxes u_port_s] yMax] up] \
   "north clusters" [place_band [dict get $bands "north west"] [[dict get $partition_boxes u_port_n] yMin] down] \

@@ -71,5 +71,5 @@ set window_track_clearance 0.416        ;# from a terminal column's centre line 
 # PLACEMENT
 set place_density 0.45
 set routability_target 0.65
-set turn_band_depth 60.0                ;# um of rows over which each link's turn stations spread
+set turn_band_depth {north 60.0 south 45.0}  ;# um of rows over which the turn stations spread
 set turn_band_offset 15.0               ;# um from u_port_s's pins to the south link's first stations
