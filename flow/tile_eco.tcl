@@ -87,9 +87,11 @@ foreach line $feed_lines {
 }
 lappend eco_lines [eco_slacks "after the clock feeds"]
 
+# The clock feeds move the top's registers later, which left cluster inputs 1.4 ps short of hold at FF with no
+# margin asked for.
 set eco_route_layers {M2 M7}
 set eco_setup_margin 5
-set eco_hold_margin 0
+set eco_hold_margin 3
 source $env(ROUTED_REPAIR)
 read_sdc $env(SDC)
 tile_limits
