@@ -499,29 +499,59 @@ stage fixes with the port buffers before global placement and keeps from the rep
 
 * a port buffer in the row next to each pin, in the north strip above ``xp_vport`` or in the south arm's first
   rows;
-* a turn station at the bit's pin x, where the run leaves the vertical arm: in the rows just below
-  ``xp_vport`` for the north link, and in the rows from the height of ``u_port_s``'s pins (88 um) up for the
-  south link;
-* for outputs, a third repeater beside the partition's pin, in the rows below ``u_port_n`` or above
+* a turn station where the run leaves the vertical arm, in 60 um of rows below ``xp_vport`` for the north link
+  and in 45 um of rows from 15 um above ``u_port_s``'s pins (88 um) for the south link;
+* a middle station halfway between the turn station and the partition's pin, at the turn station's height;
+* for outputs, a fourth repeater beside the partition's pin, in the rows below ``u_port_n`` or above
   ``u_port_s``.
 
-The outputs' third repeater is there for the partition's sake. ``xp_port``'s view charges its output about
+The outputs' fourth repeater is there for the partition's sake. ``xp_port``'s view charges its output about
 2.3 ps/fF at SS (220 ps at 2.9 fF, 266 ps at 23 fF), and its budget assumes 10 fF. Beside the repeater the
 pin drives about 5 um and 3.2 fF, against 120 um and 22 fF straight to the turn.
 
-The runs of the placed tile, as spans of each net's pins:
+The runs of the placed tile (commit ``c36b1db``), as spans of each net's pins:
 
-====================================  =========  ============  ============
-run                                   layer      north link    south link
-====================================  =========  ============  ============
-port buffer to turn station           M7         96 to 103 um  80 to 95 um
-turn station to partition pin         M6, M4     61 to 187 um  85 to 138 um
-partition repeater to turn station    M6, M4     52 to 182 um  88 to 139 um
-partition pin to partition repeater   M3 to M5   1 to 10 um    1 to 10 um
-====================================  =========  ============  ============
+=============================================  =========  =============  =============
+run                                            layer      north link     south link
+=============================================  =========  =============  =============
+port buffer to turn station, and back          M7         98 to 159 um   97 to 148 um
+turn station to middle station, and back       M6, M4     26 to 85 um    51 to 61 um
+middle station to partition pin or repeater    M6, M4     83 to 100 um   63 to 117 um
+partition pin to partition repeater            M3 to M5   1 to 10 um     1 to 10 um
+=============================================  =========  =============  =============
 
 Over ``xp_vport`` the top has M7 alone. Elsewhere the global router holds these nets to M4 to M7 and to a
 tenth over the span of their pins plus 5 um (below), and the detailed router follows its guides.
+
+Station places
+~~~~~~~~~~~~~~
+
+The first stations stood in about 10 um of rows along the partitions' pin edges. The south link's runs then
+crossed the centre within about 15 um of ``u_port_s``'s pins, where its crossbar pins leave too, and the
+detailed router left 1,119 of the tile's 2,759 markers (besides the bond terminals') at that corner. Each side
+of the centre carries about 2,450 nets across 4,729 tracks, which fits only when the link's runs and the two
+partitions' crossbar buses spread over the arm's whole height. So the turn stations spread over 60 um of rows
+below ``xp_vport`` and 45 um above ``u_port_s``, and each run crosses the centre at its station's height:
+
+* The south link's stations start 15 um above ``u_port_s``'s pins, which leaves those rows to its crossbar
+  pins. Its runs to and from the south edge grow with the stations' height, and over 60 um of rows its outputs
+  missed setup by 17.4 ps after routing, on runs of up to 163 um.
+* The north link's bits take the rows in order of their runs' length. The eastern bits, whose runs to
+  ``u_port_n`` are longest, stand nearest ``xp_vport`` and the western bits deepest. Spread in turn instead,
+  bits 0 to 20 missed setup after the clock tree by up to 33.9 ps.
+* A middle station halves each run from a turn station to a partition, since runs of up to 188 um of M4 and M6
+  came to 44 to 51 fF and 96 to 113 ps of wire at SS after routing, where the table below prices 187 um at
+  39 ps. The 8 credit inputs, whose loads are the top's own logic, go without.
+
+Each north run over ``xp_vport`` takes an M7 track that runs clear down the whole partition and the centre
+below it, away from the terminal columns, the window's supply tracks beside them and the M7 straps. The 654
+such tracks nearest the tile's centre line run from 93.0 to 171.7 um, and each run's strip buffer and stations
+stand on its track. The pins keep mesh order on every track of the link's span (103.8 to 158.3 um), and the
+short wire from a pin to its buffer makes the step in the strip. With stations under the pins, about 100 runs
+found no clear track and the router stacked up to three on one.
+
+Trial placements of this tile, with the router's routability check (a first detailed route of a copy) and the
+timing of the tree stage, decided these places (``runs/2026-12-22-link-stations.rst``).
 
 Sizes
 ~~~~~
@@ -545,20 +575,22 @@ output port buffer into 10 fF                   10.5 fF   26.0    0       26.0
 All figures are in ps. ``BUFx12f_ASAP7_75t_SL`` saves 28 ps a stage against the table's ``BUFx8_ASAP7_75t_R``
 and costs 2.3 fF of input, which the stage before carries. Its RVT twin is 13 ps slower at these loads.
 
-The top's shares of the link paths (863.8 ps less the outside 488.8 ps and what the partition keeps) against
-the stations, with 5% derate:
+The top's shares of the link paths are 863.8 ps less the outside 488.8 ps and what the partition keeps. The
+stations were first priced with the table above. On the routed tile the runs to the partitions came to 44 to
+51 fF for up to 188 um and 96 to 113 ps of wire at SS, over twice the table's Elmore figure, which is why each
+now has a middle station. The worst bit of each path on the tile of commit ``c36b1db`` after its ECO (the layout
+tool's extraction, SS):
 
-============  ===========  =====================================  ===========  ======
-path          top's share  stations, longest bit                  with derate  spare
-============  ===========  =====================================  ===========  ======
-north input   231.2 ps     5 (driver) + 37.1 + 70.3               118 ps       113 ps
-north output  201.2 ps     71.0 + 35.3 + 26.0                     139 ps       62 ps
-south input   231.2 ps     5 (driver) + 36 + 49.7                 95 ps        136 ps
-south output  201.2 ps     52.7 + 34.5 + 26.0                     119 ps       82 ps
-============  ===========  =====================================  ===========  ======
+============  ===========  ===================  ====================
+path          top's share  worst bit            slack at SS
+============  ===========  ===================  ====================
+north input   231.2 ps     ``rx_flit[294]``     +22.5 ps
+north output  201.2 ps     ``n_tx_flit[303]``   +36.4 ps
+south input   231.2 ps     ``rx_flit[263]``     +28.8 ps
+south output  201.2 ps     ``s_tx_flit[245]``   +34.5 ps
+============  ===========  ===================  ====================
 
-The first budgets gave the top 146 ps and 159 ps for the north link. The stations bring both under that, and
-the output side gains another 16 ps inside ``xp_port``, whose pin sees 3.2 fF where its budget assumed 10 fF.
+Sign-off's figures for the same layout are in ``runs/signoff/xp_top.txt``.
 
 North strip
 ~~~~~~~~~~~
