@@ -43,10 +43,26 @@ remove_fillers
 # Neither placement estimates nor global routes predict the routed feeds to the partitions: flat timing of the
 # routed tile had the partitions' registers 24 to 39 ps before the top's, where the global routes had read 0 to
 # 35 ps. The feeds are balanced once more on the extraction, and the new delay buffers are placed and routed
-# while every other cell and wire stays.
+# while every other cell and wire stays. Aimed within 4 ps on the tile of commit c36b1db, they moved the top's
+# registers 14 ps later, which cost 15 ps of setup and left the cluster inputs 14 ps short of hold at FF in
+# flat timing, so they are aimed within 12 ps, inside sign-off's 30 ps window.
 set tree_buffer BUFx12f_ASAP7_75t_SL
 global_route -start_incremental
-set feed_lines [balance_feeds ss {} 4.0]
+set feed_lines [balance_feeds ss {} 12.0]
+
+# HOLD
+# The routed repair below refuses a layout with the bond terminals' router markers (RCX-0943), so hold buffers on
+# the extracted parasitics are placed and routed here with the feeds, in both modes.
+set eco_hold_margin 3
+set cluster_inputs [get_nets {clu_req_in* clu_rdata_in*}]
+unset_dont_touch $cluster_inputs
+repair_timing -hold -hold_margin $eco_hold_margin
+read_sdc [string map {_func.sdc _shift.sdc} $env(SDC)]
+tile_limits
+repair_timing -hold -hold_margin $eco_hold_margin
+read_sdc $env(SDC)
+tile_limits
+set_dont_touch $cluster_inputs
 set feed_buffers {}
 foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]]} {
@@ -87,11 +103,8 @@ foreach line $feed_lines {
 }
 lappend eco_lines [eco_slacks "after the clock feeds"]
 
-# The clock feeds move the top's registers later, which left cluster inputs 1.4 ps short of hold at FF with no
-# margin asked for.
 set eco_route_layers {M2 M7}
 set eco_setup_margin 5
-set eco_hold_margin 3
 source $env(ROUTED_REPAIR)
 read_sdc $env(SDC)
 tile_limits
