@@ -247,3 +247,35 @@ were changed and reviewed again from the requirements and the changed plan.
        M6 pin stands on an M7 track inside the terminal.
      - the top's DRC and routing checks, the bond terminal target of
        ``make check-targets``
+   * - R19
+     - The north and south links' turn stations stood in about 10 um of
+       rows along the partitions' pin edges. The south link's 654 runs
+       crossed the centre beside ``u_port_s``'s crossbar pins, where the
+       detailed router left 1,119 of the tile's 2,759 markers.
+     - blocks sign-off
+     - The turn stations spread over 60 um of rows below ``xp_vport`` and
+       45 um from 15 um above ``u_port_s``, the north link's longest runs
+       nearest ``xp_vport``, with a middle station halfway along each run
+       to a partition. Placement swells cells where the global route asks
+       for over 65% of the tracks.
+     - the top's routing check and setup at sign-off, the trial placements
+       of ``runs/2026-12-22-link-stations.rst``
+   * - R20
+     - The north link's pins stand on every M7 track of the link's span,
+       and about a third of them over a terminal column or a supply track
+       of the bond window, where no straight M7 track runs down
+       ``xp_vport``. The router stacked up to three runs on one track.
+     - blocks sign-off
+     - Each north run takes a clear M7 column over ``xp_vport`` in the
+       order of its pin, with its strip buffer and stations on it. The
+       pins keep mesh order, and the wire from a pin to its buffer steps
+       aside in the north strip.
+     - the top's routing check
+   * - R21
+     - The cluster bus pins over ``u_port_n`` and ``u_port_w`` had the
+       least length at the die's edge, and the router reached about 110 of
+       them through an M6 step that shorted against the partition.
+     - minor
+     - The cluster pins are 0.6 um long, so that M7 meets them inside the
+       die.
+     - the top's routing check
