@@ -123,6 +123,57 @@ foreach name [dict keys $cells_before] {
 if {[llength $lost]} {
   error "the repair removed [llength $lost] kept buffers: [lrange $lost 0 9]"
 }
+# VT SHARE
+# At most 32% of the tile's own cells may be SLVT. The placement and repairs took 35%, so the SLVT cells with the
+# most setup slack go to their LVT twin, whose footprint and pins are the same, until 30% are left. Clock cells
+# and the kept port and link buffers stay. A swap needs no new wire.
+set slvt_aim 30.0
+set slvt_floor 40.0                     ;# ps of setup slack at SS that a swapped cell must have
+set logic_cells 0
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  incr logic_cells
+  if {![string match *_ASAP7_75t_SL [$master getName]] || [$inst isDoNotTouch]} continue
+  set twin [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+  if {$twin eq "NULL"} continue
+  set slack {}
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    if {[$net getSigType] eq "CLOCK" || [string match clk* [$inst getName]]} {
+      set clocked 1
+    }
+    set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$pin_slack ne "" && ($slack eq "" || $pin_slack < $slack)} {
+      set slack $pin_slack
+    }
+  }
+  if {$clocked || $slack eq "" || $slack < $slvt_floor} continue
+  lappend candidates [list $inst $twin $slack]
+}
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock] &&
+      ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    incr slvt_cells
+  }
+}
+set swaps [expr {max(0, $slvt_cells - int($slvt_aim / 100.0 * $logic_cells))}]
+set swapped 0
+foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+  if {$swapped >= $swaps} break
+  lassign $candidate inst twin slack
+  $inst swapMaster $twin
+  incr swapped
+}
+lappend eco_lines [format "SLVT: %d of %d cells before, %d swapped to LVT (%d had %.0f ps of slack), %.1f%% after" \
+  $slvt_cells $logic_cells $swapped [llength $candidates] $slvt_floor \
+  [expr {100.0 * ($slvt_cells - $swapped) / $logic_cells}]]
+lappend eco_lines [eco_slacks "after the SLVT swaps"]
+
 set resized 0
 set added 0
 foreach inst [$block getInsts] {
