@@ -51,10 +51,12 @@ if {$corner eq "slow"} {
   }
 
   # Openings over the bond terminals, each the terminal grown by the M8 spacing on every side. The via stack from
-  # a terminal to the bond surface is drawn by die integration, so the mesh must leave this room clear.
+  # a terminal to the bond surface is drawn by die integration, so the mesh must leave this room clear. A supply
+  # terminal's stack meets its own rail, whose M8 patch joins it, so it gets no opening.
   set spacing [[[ord::get_db_tech] findLayer M8] getSpacing]
   set openings {}
   foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
         if {[[$box getTechLayer] getName] ne "M7"} continue
