@@ -1,7 +1,9 @@
 Layout runs
 ===========
 
-Each row is one run of a level's flow past placement. The partitions' runs were on working trees between commits
+Each row is one run of a level's flow past placement. From 2026-12-22 the tile's DRC column includes the
+bond terminals' own markers (1,308 after routing, 654 after the ECO, two and one at each terminal), which the
+router counts and sign-off does not. The partitions' runs were on working trees between commits
 e91a3b5 and 821dae7, the last two of them on 821dae7 with the changes that the records below describe. The tile
 (``xp_top``) ran later, on working trees up to b140a1e, and is timed with its partitions' views. The rows from
 "second crossbar budget" on ran in ``build/next`` on working trees between 78ad664 and 21f7ca9; the tile's
@@ -97,6 +99,20 @@ date        level     stage   WNS (ps)  TNS (ns)    hold      overflow  DRC    a
                                                                                        every port buffered,
                                                                                        scan enable tree
 2026-12-21  xp_top    eco     -50.6     -1.87       +1.9      n/a       2123   7972    the same, ECO stage
+2026-12-22  xp_top    route   -50.6     -1.63       +3.5      0         3783   7917    A: turn stations 30 um deep
+                                                                                       (trial)
+2026-12-22  xp_top    route   -50.6     -1.49       +2.7      0         1542   7938    E: stations 60 um deep,
+                                                                                       clear M7 columns, cells
+                                                                                       swelled (trial)
+2026-12-22  xp_top    route   -17.4     -0.06       +3.5      0         1308   8424    G: E with middle stations
+                                                                                       and long cluster pins
+2026-12-22  xp_top    eco     -10.2     -0.03       +1.5      n/a       654    8426    G, ECO stage
+2026-12-22  xp_top    route   +26.0     0           +0.8      0         1308   8514    H: south stations 45 um
+                                                                                       deep
+2026-12-22  xp_top    eco     +22.2     0           +4.4      n/a       654    8517    H, hold repaired with the
+                                                                                       clock feeds
+2026-12-22  xp_top    eco     +22.2     0           +4.4      n/a       654    8517    H, 2,621 SLVT cells swapped
+                                                                                       to LVT (30.0%)
 ==========  ========  ======  ========  ==========  ========  ========  =====  ======  ==========================
 
 Sign-off
