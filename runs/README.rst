@@ -141,6 +141,9 @@ xp_vport  1,727 sites at 52%              whole     none (SIGNOFF PASS)
 xp_top    north strip, window grid,       partial   slack (-54.6 ps), electrical (5 slews, bond
           every port buffered                       ports), routing (1,544 markers), ir (7.85%,
                                                     8.27%)
+xp_top    link stations spread, hold and  whole     ir (6.79%, 7.08%), electrical (bond ports);
+          SLVT fixed in the ECO                     the other fails were the row above's pending
+                                                    rows, which nothing failed
 ========  ==============================  ========  =================================================
 
 The gatesim failure came from a bench that did not build while it was being edited. The last ``xp_vport`` run
