@@ -590,7 +590,8 @@ south input   231.2 ps     ``rx_flit[263]``     +28.8 ps
 south output  201.2 ps     ``s_tx_flit[245]``   +34.5 ps
 ============  ===========  ===================  ====================
 
-Sign-off's figures for the same layout are in ``runs/signoff/xp_top.txt``.
+Sign-off's figures for the tile of commit ``5377457``, whose ECO adds hold buffers and LVT swaps to this
+layout, are in ``runs/signoff/xp_top.txt`` (setup +11.3 ps at SS).
 
 North strip
 ~~~~~~~~~~~

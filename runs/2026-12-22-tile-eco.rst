@@ -63,6 +63,13 @@ and link buffers stay. On the tile of commit ``f9258cb`` that swapped 2,621 of
 9,826 such cells, and setup (+22.2 ps) and hold (+4.4 ps) in the layout tool
 stayed as they were.
 
+Sign-off
+--------
+
+The whole sign-off run on the tile of commit ``5377457`` met setup by
+11.3 ps and hold by 6.0 ps at every corner and in both modes, with no pin
+over the slew limit (``runs/signoff/xp_top.txt``).
+
 Not checked
 -----------
 
