@@ -340,16 +340,25 @@ cell-counts:
 	@python3 scripts/cell_counts.py --build $(BUILD) > $(CHECKS)/cell_counts.txt && cat $(CHECKS)/cell_counts.txt
 
 # SIGN-OFF
-# make signoff rebuilds every level to GDS, runs the sign-off command at each level, partitions first, and then the
-# project's own checks. A failing level does not stop the others; the target fails if any of them failed.
+# make signoff rebuilds every level to GDS, runs the sign-off command at each level, the two partitions side by side
+# (each with THREADS cores and its log in BUILD/logs) and then the tile, and then the project's own checks. A failing
+# level does not stop the others; the target fails if any of them failed. SIGNOFF_ARGS adds options to every run,
+# for example --release --record for a release run.
 ALL_LEVELS := $(LEVELS) xp_top
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: $(ALL_LEVELS)
-	@failed=""; \
-	for level in $(ALL_LEVELS); do \
-	  signoff run signoff/$$level.toml -D build=$(BUILD) || failed="$$failed $$level"; \
+	@mkdir -p $(BUILD)/logs; failed=""; \
+	for level in $(LEVELS); do \
+	  ( signoff run signoff/$$level.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_$$level.txt 2>&1; \
+	    echo $$? > $(BUILD)/logs/signoff_$$level.rc ) & \
+	done; wait; \
+	for level in $(LEVELS); do \
+	  cat $(BUILD)/logs/signoff_$$level.txt; \
+	  [ "$$(cat $(BUILD)/logs/signoff_$$level.rc)" = 0 ] || failed="$$failed $$level"; \
 	done; \
+	signoff run signoff/xp_top.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed xp_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi
 
