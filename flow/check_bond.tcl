@@ -58,9 +58,11 @@ proc note_wire {name box} {
 
 # TILE
 # Each z_* port is one net: its own terminal and one bond pin of xp_vport of the same name, joined by a single
-# M6 to M7 via that stands inside both. The terminal may also be drawn as a special wire of its own size.
+# M6 to M7 via that stands inside both, with no metal outside the terminal and the pin. The terminal may also be
+# drawn as a special wire of its own size.
 if {$level eq "xp_top"} {
   set vias 0
+  set pin_pieces 0
   foreach bterm $ports {
     set name [$bterm getName]
     set net [$bterm getNet]
@@ -102,6 +104,12 @@ if {$level eq "xp_top"} {
     if {[lsort -unique $pin_layers] ne "M6"} {
       fault "the bond pin is not on M6 alone" $name
     }
+    if {[llength $pin_layers] != 1} {
+      fault "the bond pin is not one rectangle" $name
+    }
+    # The router lands the via on the pin with a short M6 piece that lies wholly on the pin's own metal. Such a
+    # piece reaches nothing beyond the pin, so it counts as the pin's metal; any M6 outside the pin is a wire.
+    set pin_box [rect [$iterm getBBox]]
 
     # Wires of the net
     set wire [$net getWire]
@@ -122,11 +130,21 @@ if {$level eq "xp_top"} {
           continue
         }
       }
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6" && [inside [rect $shape] $pin_box]} {
+        incr pin_pieces
+        note_wire pin [rect $shape]
+        continue
+      }
       incr others
       note_wire [expr {[$shape isVia] ? "vias" : [[$shape getTechLayer] getName]}] [rect $shape]
     }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [inside [rect $box] $pin_box]} {
+          incr pin_pieces
+          note_wire pin [rect $box]
+          continue
+        }
         if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || ![inside [rect $box] $terminal]} {
           incr others
           note_wire [expr {[$box isVia] ? "vias" : [[$box getTechLayer] getName]}] [rect $box]
@@ -155,7 +173,6 @@ if {$level eq "xp_top"} {
       }
     }
     set on_pin 0
-    set pin_box [rect [$iterm getBBox]]
     if {[llength $cut] && [inside $cut $terminal] && [inside $cut $pin_box]} {
       set on_pin 1
     }
@@ -164,8 +181,13 @@ if {$level eq "xp_top"} {
     }
   }
   puts "bond ports joined by one via: $vias"
+  puts "M6 pieces of the router wholly on a bond pin: $pin_pieces"
   dict for {layer length} $extra_wires {
-    puts [format "shapes beside the via on %s: the longest %.3f um" $layer $length]
+    if {$layer eq "pin"} {
+      puts [format "M6 pieces on a bond pin: the longest %.3f um" $length]
+    } else {
+      puts [format "shapes beside the via on %s: the longest %.3f um" $layer $length]
+    }
   }
 }
 
