@@ -342,8 +342,9 @@ cell-counts:
 # SIGN-OFF
 # make signoff rebuilds every level to GDS, runs the sign-off command at each level, the two partitions side by side
 # (each with THREADS cores and its log in BUILD/logs) and then the tile, and then the project's own checks. A failing
-# level does not stop the others; the target fails if any of them failed. SIGNOFF_ARGS adds options to every run,
-# for example --release --record for a release run.
+# level does not stop the others; the target fails if any of them failed. SIGNOFF_ARGS adds options to every run:
+# --release for a release run, which compares the figures with runs/signoff.csv (a run with --record writes that
+# file and cannot also be a release run).
 ALL_LEVELS := $(LEVELS) xp_top
 SIGNOFF_ARGS ?=
 
