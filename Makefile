@@ -107,9 +107,11 @@ $(foreach level,$(LEVELS),\
 $(eval $(call synth_rule,xp_top))
 
 # TILE
-# The top is laid out with its partitions as placed blocks. Each is read from its final LEF and slow timing view
-# where those exist, else from an abstract and a view written from its placement.
-tile_view = $(firstword $(wildcard $(BUILD)/$(1)/$(1)$(2)) $(BUILD)/xp_top/abstracts/$(1)$(2))
+# The top is laid out with its partitions as placed blocks, each read from its final LEF and timing views, so the
+# tile's first stage waits for the partitions' finish (make -j then orders them). An abstract and a view written
+# from a partition's placement (make xp_top-abstract-PART) serve a trial of the tile before the partition is routed:
+# flow/tile.tcl reads them where the final views are missing.
+tile_view = $(BUILD)/$(1)/$(1)$(2)
 TILE_LEFS := $(foreach part,$(BOXES.xp_top),$(call tile_view,$(part),.lef))
 TILE_VIEWS := $(TILE_LEFS) $(foreach part,$(BOXES.xp_top),$(call tile_view,$(part),_slow.lib))
 TILE_FAST_VIEWS := $(foreach part,$(BOXES.xp_top),$(BUILD)/$(part)/$(part)_fast.lib)
@@ -133,7 +135,7 @@ $(eval $(call stage_rule,xp_top,tile_groute,tile_place,flow/tile.tcl $(TILE_VIEW
 $(eval $(call stage_rule,xp_top,tile_cts,tile_place,flow/tile.tcl flow/tile_feeds.tcl flow/figures.tcl $(TILE_SETTINGS) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
 $(eval $(call stage_rule,xp_top,tile_route,tile_cts,flow/tile.tcl flow/figures.tcl $(TILE_SETTINGS) $(LINK_ROUTING) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
 $(eval $(call stage_rule,xp_top,tile_eco,tile_route,flow/tile.tcl flow/tile_feeds.tcl flow/figures.tcl $(TILE_SETTINGS) $(ROUTED_REPAIR) $(TILE_VIEWS) $(TILE_FAST_VIEWS)))
-xp_top-tile_floorplan: $(foreach part,$(BOXES.xp_top),xp_top-abstract-$(part))
+xp_top-tile_floorplan: $(foreach part,$(BOXES.xp_top),$(part)-finish)
 
 # Pictures of the placed tile and of its global route overflow, and the feed points for the IR check
 .PHONY: xp_top-tile
