@@ -113,6 +113,19 @@ date        level     stage   WNS (ps)  TNS (ns)    hold      overflow  DRC    a
                                                                                        clock feeds
 2026-12-22  xp_top    eco     +22.2     0           +4.4      n/a       654    8517    H, 2,621 SLVT cells swapped
                                                                                        to LVT (30.0%)
+2026-12-22  xp_top    route   -18.3     n/a         n/a       n/a       1578   n/a     grid A: denser grid on H
+                                                                                       (trial, tile grid record)
+2026-12-22  xp_top    eco     -18.9     n/a         n/a       n/a       n/a    n/a     grid A, ECO stage
+2026-12-22  xp_top    eco     -18.9     n/a         n/a       n/a       n/a    n/a     grid B: window strips one
+                                                                                       way (148 markers not bond)
+2026-12-22  xp_top    eco     -18.4     n/a         n/a       n/a       n/a    n/a     grid C: B without spines
+                                                                                       (474 markers not bond)
+2026-12-22  xp_top    eco     -18.9     n/a         n/a       n/a       n/a    n/a     grid E: B with links (148
+                                                                                       markers not bond)
+2026-12-22  xp_top    route   n/a       n/a         n/a       n/a       1500   n/a     grid F: E, 1.4 um links;
+                                                                                       lost at shutdown
+2026-12-22  xp_top    eco     +22.2     0           +4.4      n/a       654    8517    release run: H from a clean
+                                                                                       clone of a780193
 ==========  ========  ======  ========  ==========  ========  ========  =====  ======  ==========================
 
 Sign-off
@@ -174,3 +187,7 @@ Records
 * ``2026-12-21-scan-enable.rst``: the designed scan enable tree of the tile.
 * ``2026-12-21-handoff.rst``: the hand-off views and their staleness check.
 * ``2026-12-21-tile-closure.rst``: the tile of all of the above, routed, and its partial sign-off.
+* ``2026-12-22-link-stations.rst``: the link repeater stations below ``xp_vport`` and above ``u_port_s``.
+* ``2026-12-22-tile-eco.rst``: the tile's ECO stage, hold with the clock feeds and the SLVT share.
+* ``2026-12-22-tile-grid.rst``: the denser grid tried on the closed tile (third attempt at the static drop).
+* ``2026-12-22-release.rst``: release 1.0, ``make signoff`` from a clean clone and every level's ``--release`` run.
