@@ -1,6 +1,14 @@
 Integration notes
 =================
 
+.. note::
+
+   These notes describe the earlier 258.12 um tile of commit ``90ce0b3``
+   and are stale for release 1.0 (262.17 um tile of commit ``a780193``:
+   north strip, exact bond grid with 22 supply terminals, mesh through the
+   bond window, every port but the bond ports buffered, a SPEF for the
+   tile). The README and the release note give the current figures.
+
 These notes are for the team that places the crosspoint tile in the die and
 connects it to its neighbours, the local device, the core cluster and the
 partner die. The die places the tile 48 times. The behaviour is in
