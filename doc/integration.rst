@@ -3,43 +3,45 @@ Integration notes
 
 .. note::
 
-   These notes describe the earlier 258.12 um tile of commit ``90ce0b3``
-   and are stale for release 1.0 (262.17 um tile of commit ``a780193``:
-   north strip, exact bond grid with 22 supply terminals, mesh through the
-   bond window, every port but the bond ports buffered, a SPEF for the
-   tile). The README and the release note give the current figures.
+   Outline, Bond terminals and Open limits give release 1.0 (the
+   262.17 um tile of commit ``a780193``). The other sections were written
+   for the earlier 258.12 um tile of commit ``90ce0b3`` and are not yet
+   checked against this layout: pin spans, the mesh's strap positions and
+   its openings over the bond window, port budgets and clock insertion may
+   be stale.
 
 These notes are for the team that places the crosspoint tile in the die and
 connects it to its neighbours, the local device, the core cluster and the
 partner die. The die places the tile 48 times. The behaviour is in
 :doc:`plan` and every port and register in :doc:`interface`.
 
-Figures from the layout come from build folder ``build/next`` on
-2026-12-21, with the tile built by commit ``90ce0b3`` and its views written
-by uncommitted work of that day (``make handoff``). The design is not signed
-off. What that leaves open for the die is listed under `Open limits`_.
+Figures in Outline, Bond terminals and Open limits come from the release
+run of 2026-12-22 (a clean clone of commit ``a780193``, ``make signoff``
+and ``make handoff``); the other sections' figures come from build folder
+``build/next`` on 2026-12-21, with the tile built by commit ``90ce0b3``.
+The design is not signed off. What that leaves open for the die is listed under `Open limits`_.
 
 Outline
 -------
 
-The tile is a 258.12 um square block, with the origin of its LEF abstract
-in the south-west corner.
+The tile is a 262.17 um square block, with the origin of its LEF abstract
+in the south-west corner (release run of commit ``a780193``, final DEF).
 
 ==============  ==============  ======================================  ===========
 instance        master          placed at (um)                          orientation
 ==============  ==============  ======================================  ===========
-``u_port_n``    ``xp_port``     (0, 170.10) to (80.89, 258.12)          R0
-``u_port_e``    ``xp_port``     (177.21, 170.10) to (258.10, 258.12)    MY
-``u_port_s``    ``xp_port``     (177.21, 0) to (258.10, 88.02)          R180
+``u_port_n``    ``xp_port``     (0, 174.15) to (80.89, 262.17)          R0
+``u_port_e``    ``xp_port``     (181.24, 174.15) to (262.13, 262.17)    MY
+``u_port_s``    ``xp_port``     (181.24, 0) to (262.13, 88.02)          R180
 ``u_port_w``    ``xp_port``     (0, 0) to (80.89, 88.02)                MX
-``u_vport``     ``xp_vport``    (81.79, 163.84) to (175.81, 255.91)     R0
+``u_vport``     ``xp_vport``    (83.38, 164.93) to (178.79, 258.62)     R0
 ==============  ==============  ======================================  ===========
 
-The side is twice the height of ``xp_port`` (88.02 um) plus the horizontal
-arm (82.08 um). The arm needs 76.59 um for the 2,706 wires that cross each
-side of the centre on 55% of the tracks of M2, M4 and M6, so it keeps
-5.5 um of room. The vertical arm is 96.34 um wide. It holds ``xp_vport``
-with channels of 0.90 um on the west and 1.40 um on the east.
+``xp_port`` is 80.892 x 88.020 um and ``xp_vport`` 95.418 x 93.690 um.
+Above ``u_vport`` a strip of the tile 3.55 um high along the north edge
+holds the north link's port buffers. ``u_vport`` reaches about 9 um south
+into the horizontal arm.
+
 
 Pins
 ----
@@ -81,29 +83,26 @@ Bond terminals
 --------------
 
 The 654 bond nets end in top-level M7 terminals of 0.416 um square, one per
-site of a 26 x 26 grid at 2.4 um pitch (62.4 um square) over ``u_vport``.
-Each terminal meets its ``xp_vport`` bond pin on M6 through one via, and no
-other shape of the tile stands in the window above M7.
+site of a 26 x 26 grid at 2.4 um pitch over ``u_vport``. ``make
+check-targets`` in the release run found every terminal exactly on its site
+(0.000 um off the grid and off its mirror site), with the grid's columns at
+x = 131.085 +- (1.2 + 2.4k) um, on the tile's north-south centre line.
 
+* Each terminal meets its ``xp_vport`` bond pin on M6 through one via,
+  and that pin meets only its port buffer inside ``xp_vport`` (``make
+  check-bond``, passing on both levels).
 * The bond map is in the hand-off LEF, where each ``z_*`` pin is one
-  terminal. Receive bits fill the 13 west columns and transmit bits the 13
-  east columns.
+  terminal, and in :doc:`interface`.
 * The partner die is the same crosspoint, face to face and flipped east to
-  west. Each ``z_tx`` bit's terminal is the mirror of the matching ``z_rx``
-  bit about the tile's north-south centre line (x = 129.06 um), so the
-  partner's transmit terminal lands on our receive terminal. Receive and
-  transmit credits pair in the same way.
+  west. Each ``z_tx`` bit's terminal is at the mirror site of the matching
+  ``z_rx`` bit about x = 131.085 um, so the partner's transmit terminal
+  lands on our receive terminal.
+* The 22 sites that the bond nets leave free are supply terminals, 12 VDD
+  and 10 VSS, each with the same supply at its mirror site. Each is a feed
+  point of its rail in the IR figures.
 * The via stack from a terminal to the bond surface belongs to die
-  integration and is not drawn in the tile's GDS. No bond net rises above
-  M7 in the tile.
-* In the routed tile the grid's centre line is at x = 128.78 um, 0.28 um
-  west of the tile's, so a flipped partner's terminal lands 0.55 um east of
-  ours. The terminals are within 32 nm of their grid.
-* The 22 sites that the bond nets leave free become VDD and VSS terminals
-  in mirror pairs (VDD mirrors VDD), spread over the window at about 20 um.
-  This is the plan's bond map and will be confirmed by the next routed
-  tile. In the routed tile the free sites are the middle 22 of the
-  northernmost row and carry nothing.
+  integration and is not drawn in the tile's GDS.
+
 
 Power grid
 ----------
@@ -287,27 +286,23 @@ and the files that they source            source
 Open limits
 -----------
 
-* The tile misses setup at SS by 42.2 ps on the north and south link flits
-  and keeps one M4 short at (177.03, 88.62) um. Flat timing across both
-  levels misses by 53.2 ps at SS and 2.5 ps of hold at FF.
-* The short stops the tile's extraction, so the tile has no SPEF and
-  ``make handoff`` fails. The tile's timing views were written with the two
-  shorted nets on approximate parasitics.
+Figures from the release run of commit ``a780193`` (2026-12-22).
+
+* The tile's static drop is 6.79% on VDD (over ``u_port_w``) and 7.08% on
+  VSS (in the north strip) against its 1.5% share, with one feed point per
+  rail every 20 um on M9 outside the window and the 22 supply terminals
+  (153 VDD and 164 VSS points). The partitions' own drops are 0.69% and
+  0.53%. See the run record of 2026-12-22 on the tile's denser grid.
+* The 654 bond ports fail the sign-off command's port buffer item, which
+  counts a hardened block's pin as logic; ``make check-bond`` stands in.
+* Flat timing across the levels misses setup by 5.4 ps at SS (the core
+  reset's bound into ``u_port_s``'s input registers) and hold by 4.1 ps at
+  FF (``u_vport``'s bond inputs inside the partition).
+* The partitions' grant registers are clocked 31.1 to 33.0 ps after their
+  reference register at SS, against the 30 ps of the clock arrival check.
 * The register file macro has one typical view (25 C, 0.7 V), which every
   corner uses. The budgets give it 10% of derate.
-* The tile's timing views agree with flat timing at the data ports within
-  13.5 ps. They are pessimistic on setup and up to 7.3 ps optimistic on hold
-  at the inputs. At ``rst_n`` and ``presetn`` they are optimistic by 236.0
-  and 81.0 ps, because they do not carry the maximum delays that bound the
-  resets, so the die must time the resets from its own constraints.
+* The tile's timing views were not compared with flat timing in the
+  release run (``make tile-model-check`` was not run there).
 * The views leave out path exceptions with ``-through`` or ``-to`` points.
-* 1,096 link ports reach a partition's own port buffer with no buffer of
-  the tile's between. The plan puts the north link's buffers in a strip of
-  the tile along the north edge, above ``u_vport``. The routed tile has a
-  2.21 um channel there with wires only, so the strip is the plan's and
-  will be confirmed by the next routed tile.
-* The supply terminals, the mesh over the bond window and the feed points
-  of the IR figure are the plan's (see `Power grid`_).
-* The bond grid is 0.28 um off the tile's centre line (see
-  `Bond terminals`_).
 * The abstracts carry no antenna data.

@@ -19,7 +19,7 @@ Release 1.0 of the Nudibranch-XP tile is the layout built by commit
 * Views: ``make handoff`` builds GDS, LEF, Liberty at SS, TT and FF, the
   netlist, SPEF and both modes' SDC of every level, and passes its
   staleness check.
-* Open for the hand-off: the integration notes are not yet rewritten for
+* Open for the hand-off: the integration notes are only partly rewritten for
   this layout, the rebudget from flat timing was not done, the register
   file macro has a typical view only, and the tile holds 130,391 cells
   placed with tie cells, 19% over the estimate of about 110,000.
