@@ -105,11 +105,12 @@ set_output_delay {*}$apb_outside -min 0 [get_ports $apb_outputs]
 
 # RESETS
 if {$mode eq "func"} {
-  set_input_delay {*}$outside 0 [get_ports rst_n]
-  set_input_delay {*}$apb_outside 0 [get_ports presetn]
   # rst_n and presetn are asserted asynchronously and released through the reset synchronizers, so they have no
   # budget. Their paths, the assertion through each synchronizer's clear arc included, are bounded to one period
-  # of their clock.
+  # of their clock. The bound ignores the capture clock's latency, so the launch counts from the port's own edge
+  # and not from the clock's mean arrival.
+  set_input_delay -clock clk 0 [get_ports rst_n]
+  set_input_delay -clock pclk 0 [get_ports presetn]
   set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
   set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000.0
   # Hold on the asynchronous resets is not checked, but their bounds above stay.

@@ -8,7 +8,11 @@ source [file join [file dirname [info script]] xp_partition.sdc]
 # The bond nets reach the terminals above through one via, so they keep the tile's own share in both modes.
 set bond_budget [expr {0.50 * $clk_period}]
 set_input_delay {*}$outside -max $bond_budget [get_ports $bond_inputs]
-set_input_delay {*}$outside -min 0 [get_ports $bond_inputs]
+# Flat timing of the release layout read hold at FF 4.1 ps short at the bond inputs' capture cells, whose clock comes
+# about 20 ps after the tile's mean arrival, while the partition alone met it. Their minimum is taken 10 ps before
+# the tile's edge, so the partition keeps that margin.
+set bond_hold_margin 10
+set_input_delay {*}$outside -min [expr {-$bond_hold_margin}] [get_ports $bond_inputs]
 set_output_delay {*}$outside -max $bond_budget [get_ports $bond_outputs]
 set_output_delay {*}$outside -min 0 [get_ports $bond_outputs]
 
