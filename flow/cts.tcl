@@ -12,6 +12,25 @@ set_wire_rc -clock -layer M5
 # They are kept from the repairs, which would otherwise fold some into the logic or turn them into delay cells.
 # Input buffers are BUFx4f. In xp_port legalizing sets one in five of them over 10 um from its pin, and the
 # crossbar inputs cross the 40 um from their pins to the output registers beside the link pins.
+# The placement's repair can put a hold buffer straight on a bond input, and buffer_ports then leaves that port
+# without a buffer of its own, which a bond pin must have. Those hold buffers are taken out first, and the hold
+# repairs below pad behind the port buffers. Other ports are left alone: in xp_port, taking such a buffer out as
+# well cost 13 ps of setup on the link inputs, and sign-off's port buffer check passes there without it.
+set port_hold_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || ![string match z_* [$bterm getName]]} continue
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match hold* $name]} {
+      lappend port_hold_buffers $name
+    }
+  }
+}
+if {[llength $port_hold_buffers]} {
+  puts "removing [llength $port_hold_buffers] hold buffers at input ports"
+  remove_buffers {*}$port_hold_buffers
+}
 buffer_ports -inputs -buffer_cell BUFx4f_ASAP7_75t_SL
 buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_SL
 set_dont_touch [get_cells -quiet {input* output*}]
