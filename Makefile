@@ -76,7 +76,7 @@ define view_rule
 .PHONY: $(1)-view-$(2)
 $(1)-view-$(2): $(1)-eco
 	@$(STAMP) $(BUILD)/$(1)/view_$(2).stamp --in $(BUILD)/$(1)/final.odb $$(call sdc_inputs,$(1)) flow/common.tcl flow/views.tcl \
-	  --out $(BUILD)/$(1)/$(1)_$(2).lib -- \
+	  --out $(BUILD)/$(1)/$(1)_$(2).lib $(BUILD)/$(1)/$(1)_$(2).clock -- \
 	  $$(call layout_env,$(1)) CORNER=$(2) LIBS="$(LIBS.$(2))" $(LAYOUT) -log $(BUILD)/$(1)/logs/view_$(2).log flow/views.tcl
 endef
 
@@ -113,7 +113,7 @@ $(eval $(call synth_rule,xp_top))
 # flow/tile.tcl reads them where the final views are missing.
 tile_view = $(BUILD)/$(1)/$(1)$(2)
 TILE_LEFS := $(foreach part,$(BOXES.xp_top),$(call tile_view,$(part),.lef))
-TILE_VIEWS := $(TILE_LEFS) $(foreach part,$(BOXES.xp_top),$(call tile_view,$(part),_slow.lib))
+TILE_VIEWS := $(TILE_LEFS) $(foreach part,$(BOXES.xp_top),$(call tile_view,$(part),_slow.lib) $(call tile_view,$(part),_slow.clock))
 TILE_FAST_VIEWS := $(foreach part,$(BOXES.xp_top),$(BUILD)/$(part)/$(part)_fast.lib)
 TILE_GDS := $(foreach part,$(BOXES.xp_top),$(BUILD)/$(part)/final.gds)
 

@@ -74,7 +74,11 @@ foreach iterm $partition_clocks {
   $iterm connect $net
 }
 estimate_parasitics -placement
-set balance_lines [balance_feeds ss {estimate_parasitics -placement} 6.0]
+# The partitions lead the top by 6 ps. With the registers of both levels aligned, the north link's outputs met
+# setup by 0 to 4 ps after the routed repair, where the partitions' inputs from the top kept 37 ps or more in flat
+# timing, and an earlier partition also widens hold at the bond inputs.
+set feed_lead 6.0
+set balance_lines [balance_feeds ss {estimate_parasitics -placement} 6.0 $feed_lead]
 global_connect
 detailed_placement
 estimate_parasitics -placement

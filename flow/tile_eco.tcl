@@ -45,15 +45,20 @@ remove_fillers
 # 35 ps. The feeds are balanced once more on the extraction, and the new delay buffers are placed and routed
 # while every other cell and wire stays. Aimed within 4 ps on the tile of commit c36b1db, they moved the top's
 # registers 14 ps later, which cost 15 ps of setup and left the cluster inputs 14 ps short of hold at FF in
-# flat timing, so they are aimed within 12 ps, inside sign-off's 30 ps window.
+# flat timing, so they were aimed within 12 ps. With the partitions' clock pins read midway between early and late,
+# 12 ps still left them 5 to 20 ps before the top's registers in flat timing, whose mean arrival then falls 8 ps
+# before the top's own and costs the tile's outputs as much. They are aimed within 6 ps, as at the tree.
 set tree_buffer BUFx12f_ASAP7_75t_SL
 global_route -start_incremental
-set feed_lines [balance_feeds ss {} 12.0]
+set feed_lines [balance_feeds ss {} 6.0 6.0]
 
-# HOLD
-# The routed repair below refuses a layout with the bond terminals' router markers (RCX-0943), so hold buffers on
-# the extracted parasitics are placed and routed here with the feeds, in both modes.
+# SETUP AND HOLD
+# The routed repair below refuses a layout with the bond terminals' router markers (RCX-0943), so the last setup
+# misses and the hold buffers on the extracted parasitics are repaired here and placed and routed with the feeds,
+# hold in both modes.
+set eco_setup_margin 10
 set eco_hold_margin 3
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 set cluster_inputs [get_nets {clu_req_in* clu_rdata_in*}]
 unset_dont_touch $cluster_inputs
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -63,9 +68,11 @@ repair_timing -hold -hold_margin $eco_hold_margin
 read_sdc $env(SDC)
 tile_limits
 set_dont_touch $cluster_inputs
+# New and resized cells are placed among the others, and their nets routed again.
 set feed_buffers {}
 foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
     lappend feed_buffers $inst
   }
 }
@@ -104,7 +111,6 @@ foreach line $feed_lines {
 lappend eco_lines [eco_slacks "after the clock feeds"]
 
 set eco_route_layers {M2 M7}
-set eco_setup_margin 5
 source $env(ROUTED_REPAIR)
 read_sdc $env(SDC)
 tile_limits

@@ -1,5 +1,7 @@
 # CLOCK ARRIVALS
-# Late arrival of the rising clk edge at a pin or port, at one corner
+# Arrival of the rising clk edge at a pin or port, at one corner, midway between early and late as the top's mean
+# arrival is taken. The late arrival alone put the partitions' registers about 9 ps later than they are, so the
+# balance left them 20 to 35 ps before the top's in flat timing.
 proc rise_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   set head "(clk ^) r "
@@ -7,24 +9,35 @@ proc rise_arrival {pin corner} {
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
     error "no clk arrival at [get_full_name $pin]"
   }
-  return $late
+  expr {($early + $late) / 2}
 }
 
-# Clock insertion of a partition at SS, from its view: midway between the early (registers) and late (macros)
-# tree paths, at the fourth slew of the table, which is near the slew that the tree gives.
+# Clock insertion of a partition at SS. Its view session wrote the mean arrival at its registers with an ideal
+# clock edge, and its view's earliest tree path gives what a real edge adds, at the fourth slew of the table
+# (20 ps), which is near the slew that the tree gives at the partitions' pins. A trial's abstract has no mean, and
+# takes the midway between the early (registers) and late (macros) tree paths at that slew instead, which read 5
+# to 10 ps over the registers' mean in flat timing and left the partitions' registers early.
 proc view_insertion {part} {
   set channel [open [partition_view $part _slow.lib]]
   set text [read $channel]
   close $channel
-  set values {}
+  set rows {}
   foreach type {min_clock_tree_path max_clock_tree_path} {
     set pattern "timing_type : $type;\\s*cell_rise\\(\\w+\\)\\s*.\\s*values\\(\"(\[^\"\]+)\""
     if {![regexp $pattern $text -> row]} {
       error "$part: no $type in its view"
     }
-    lappend values [lindex [split $row ,] 3]
+    lappend rows [split $row ,]
   }
-  expr {([lindex $values 0] + [lindex $values 1]) / 2}
+  lassign $rows early late
+  set measured [partition_view $part _slow.clock]
+  if {[file exists $measured]} {
+    set channel [open $measured]
+    set mean [string trim [read $channel]]
+    close $channel
+    return [expr {$mean + [lindex $early 3] - [lindex $early 0]}]
+  }
+  expr {([lindex $early 3] + [lindex $late 3]) / 2}
 }
 
 # FEEDS
@@ -91,9 +104,9 @@ proc branch_head {iterm} {
 # BALANCE
 # The partitions' registers (clock pin plus the view's insertion) and the top's registers (their mean, which
 # moves with the register tree's root) are brought within the tolerance of the latest of them, a buffer at a time
-# at the head of each branch. The parasitics are estimated again after each buffer by the given command. Returns
-# the report lines.
-proc balance_feeds {corner estimate tolerance} {
+# at the head of each branch. The partitions are aimed the given lead before the top's registers. The parasitics
+# are estimated again after each buffer by the given command. Returns the report lines.
+proc balance_feeds {corner estimate tolerance lead} {
   set feeds [dict create]
   foreach inst [macros] {
     set iterm [$inst findITerm clk]
@@ -127,13 +140,13 @@ proc balance_feeds {corner estimate tolerance} {
   set aim [eval $registers_at]
   dict for {name feed} $feeds {
     lappend lines [format "%s: registers at %.1f ps before balancing" $name [eval $partition_at]]
-    set aim [expr {max($aim, [eval $partition_at])}]
+    set aim [expr {max($aim, [eval $partition_at] + $lead)}]
   }
   lappend lines [format "top registers at %.1f ps before balancing" [eval $registers_at]]
   set added 0
   dict for {name feed} $feeds {
     set head [lindex $feed 0]
-    while {[eval $partition_at] < $aim - $tolerance && $added < 100} {
+    while {[eval $partition_at] + $lead < $aim - $tolerance && $added < 100} {
       set head [delay_branch $head]
       incr added
       eval $estimate
@@ -144,7 +157,8 @@ proc balance_feeds {corner estimate tolerance} {
     incr added
     eval $estimate
   }
-  lappend lines [format "aim %.1f ps at %s, %d delay buffers; top registers at %.1f ps" $aim $corner $added \
+  lappend lines [format "aim %.1f ps at %s, partitions %.1f ps before it, %d delay buffers; top registers at %.1f ps" \
+    $aim $corner $lead $added \
     [eval $registers_at]]
   dict for {name feed} $feeds {
     lappend lines [format "%s: clock pin at %.1f ps, its registers at %.1f ps (insertion %.1f)" $name \

@@ -24,6 +24,13 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $results $level.lef]
 }
 
+# CLOCK INSERTION
+# The mean arrival of clk at the registers from the clock pin, midway between early and late, for the top's feed
+# balance. The view's clock tree paths give only the earliest and latest register.
+set insertion [open [file join $results ${level}_$corner.clock] w]
+puts $insertion [format "%.2f" [mean_clock_arrival clk]]
+close $insertion
+
 # REPORT
 set slowest_clock_pin 0.0
 foreach pin [all_registers -clock_pins] {
