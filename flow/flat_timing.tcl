@@ -152,6 +152,45 @@ lappend lines {*}$by_group
 lappend lines "=========  ======  ============  ========  ========"
 lappend lines ""
 
+# TILE PORTS
+# The worst setup slack at SS and hold slack at FF of the paths from each input group and to each output group of
+# the tile, so that the top's own budgets can be read beside the partitions'.
+set port_groups [dict create]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  regsub {\[\d+\]$} $name "" group
+  if {$group in {clk pclk}} continue
+  dict lappend port_groups [list [get_property $port direction] $group] $port
+}
+set by_port {}
+foreach key [lsort [dict keys $port_groups]] {
+  lassign $key direction group
+  set ports [dict get $port_groups $key]
+  set setup "-"
+  set hold "-"
+  foreach check {setup hold} delay {max min} corner {ss ff} {
+    set worst ""
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach path [find_timing_paths $side $ports -path_delay $delay -corner $corner -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst ne ""} {
+      set $check [ps $worst]
+    }
+  }
+  lappend by_port [format "%-6s  %-14s  %8s  %8s" $direction $group $setup $hold]
+}
+lappend lines "======  ==============  ========  ========"
+lappend lines "tile    ports           setup at  hold at"
+lappend lines "                        SS (ps)   FF (ps)"
+lappend lines "======  ==============  ========  ========"
+lappend lines {*}$by_port
+lappend lines "======  ==============  ========  ========"
+lappend lines ""
+
 # PATHS
 set setup_file [string map {.rst .setup.txt} $env(REPORT)]
 set hold_file [string map {.rst .hold.txt} $env(REPORT)]
