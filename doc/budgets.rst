@@ -11,9 +11,9 @@ partitions, and this note records how we split those paths.
 
 These are the first budgets. They rest on the floorplan's wire lengths, on a
 wire delay per micron taken from the kit's Liberty and RC data, and on the
-first synthesis of each level. The column for boundary slack after flat
-timing stays empty until the flat run across both levels at SS and FF. We
-then set the budgets once more and record the new set beside this one.
+first synthesis of each level. The boundary slack after flat timing, and
+the budgets set once more from it, are recorded in `Rebudget from the clean
+flat run`_ at the end of this note.
 
 Rules
 -----
@@ -390,7 +390,8 @@ this run the partitions' crossbar and grant inputs were given a minimum
 arrival of 45 ps in both modes (a top register's clock to output, a gate
 and the wire from the centre), which took the partitions' setup misses
 from -80 and -68 ps to -16 and -7 ps. The maximum budgets are unchanged.
-The rebudget from a clean flat run of the final tile is still to come.
+The rebudget from a clean flat run of the final tile is recorded in
+`Rebudget from the clean flat run`_.
 
 Second budgets
 --------------
@@ -663,3 +664,147 @@ the flow.
 
 All figures of this section are from the placed and routed tile of 2026-12-21 in ``build/next``, uncommitted
 work, with a north strip of 3.78 um (``runs/2026-12-21-port-buffers.rst``).
+
+Rebudget from the clean flat run
+--------------------------------
+
+The first clean flat run timed the release layout (commit ``a780193``,
+rebuilt bit for bit from commit ``82ee2d7`` on a fresh build folder on
+2026-12-22) across both levels at SS and FF, in both modes, with every net
+extracted and no layout fault. It missed in two places:
+
+* Setup at SS, -5.4 ps, from ``rst_n`` into ``u_port_s``'s
+  ``rx_credit[1]``. The path is the reset's asynchronous assertion, which
+  the top bounds to one period with ``set_max_delay -ignore_clock_latency``.
+  The port's input delay was counted from the clock's mean arrival (306.9 ps
+  at SS), while the bound ignores the capture clock's latency (251 ps at that
+  register), so the bound left the assertion 582 ps instead of a period. The
+  top's own timing read +80 ps there, because a partition's view counts its
+  internal clock latency into the arc. The synchronised release of the same
+  reset met flat timing by 185 ps.
+* Hold at FF, -4.1 ps, from ``z_rx_flit`` into ``xp_vport``'s capture cells.
+  Their clock comes about 20 ps after the tile's mean arrival, and the
+  partition alone had met them with the 0 ps minimum of its budget.
+
+The rebudget moves two constraints and keeps every other budget:
+
+===========================  ============================  ============================
+constraint                   before                        after
+===========================  ============================  ============================
+bond inputs of ``xp_vport``  minimum 0 ps                  minimum -10 ps (10 ps of
+                                                           hold margin kept in the
+                                                           partition)
+``rst_n``, ``presetn`` at    delay 0 ps from the clock's   delay 0 ps from the clock
+the top, functional mode     mean arrival                  edge, as the bound ignores
+                                                           latency
+===========================  ============================  ============================
+
+Every other interface met in the first run at SS and FF in both modes, with
+the slack in the tables below, so its budget is kept. The thinnest were the
+north link's outputs (8.0 ps) and the link inputs' hold (7.7 ps), both
+inside the top's own share. Rebuilding the levels on the new set showed the
+tile's clock feeds as the cause of most of the gap between the top's own
+timing and flat timing: the feed balance read the partitions' clock pins
+late and their insertion from the view's tree paths, which left the
+partitions' registers 17 to 35 ps before the top's. Flat timing counts the
+tile's port budgets from the mean arrival of every register, so the tile's
+outputs lost up to 30 ps there. The balance now reads both levels midway
+between early and late, takes each partition's register mean from its view
+session and aims the partitions 6 ps before the top, within 6 ps. The ECO
+stage also repairs the top's last setup misses on the extracted routes.
+
+The second flat run timed the rebuilt layouts (commit ``78eaf1f``, build
+folder of 2026-12-22). It passes at SS and FF in both modes: setup +9.4 ps at
+SS and hold +5.6 ps at FF in functional mode, hold +5.9 ps in scan shift. The
+partitions' reference registers lie within 10 ps of the top's (clock arrival
+check). Both runs' reports are kept in ``runs/flat``, and the tables below
+are written from them by ``scripts/budget_tables.py``. Budgets are given as
+maximum/minimum delay in ps at the functional period.
+
+Each instance's worst slack on paths through its ports, in functional mode:
+
+========  =======  ==============  =============  ===============  ==============
+instance  ports    first SS setup  first FF hold  second SS setup  second FF hold
+========  =======  ==============  =============  ===============  ==============
+u_port_n  inputs   26.5            71.4           39.4             67.1
+u_port_n  outputs  8.0             64.4           17.2             55.5
+u_port_e  inputs   15.3            10.9           48.2             15.5
+u_port_e  outputs  32.0            54.5           34.5             51.9
+u_port_s  inputs   -5.4            67.1           35.6             63.9
+u_port_s  outputs  20.0            60.9           9.4              74.3
+u_port_w  inputs   10.3            7.7            44.5             16.0
+u_port_w  outputs  8.5             53.4           35.5             52.0
+u_vport   inputs   16.4            -4.1           49.8             5.6
+u_vport   outputs  37.1            57.7           36.3             66.8
+========  =======  ==============  =============  ===============  ==============
+
+In scan shift the hold figures are the same as in functional mode, except
+``u_vport`` in the second run (inputs +5.9 ps, outputs +63.3 ps), and setup
+has over 4.5 ns everywhere.
+
+Each interface's budget and its worst instance, in functional mode
+(``xp_port`` over its four placements):
+
+=================  ======  ======  ==============  =============  ===============  ==============
+interface          before  after   first SS setup  first FF hold  second SS setup  second FF hold
+=================  ======  ======  ==============  =============  ===============  ==============
+link input         720/0   720/0   47.9            7.7            50.7             15.5
+link output        690/0   690/0   8.0             54.5           9.4              51.9
+crossbar output    440/0   440/0   32.8            102.1          34.4             110.4
+crossbar input     745/45  745/45  36.7            112.3          35.6             82.6
+crossbar control   450/45  450/45  209.5           71.4           191.4            67.1
+allocator request  740/0   740/0   34.7            53.4           34.5             55.5
+allocator grant    775/45  775/45  64.0            117.9          48.6             111.7
+credit hint        280/45  280/45  50.8            108.1          65.5             108.7
+configuration      250/0   250/0   133.9           78.0           128.3            73.8
+errors             650/0   650/0   110.2           74.5           162.7            70.5
+reset              450/0   450/0   -5.4            120.5          95.2             175.9
+scan inputs        655/0   655/0   72.8            61.8           78.7             71.3
+scan outputs       715/0   715/0   41.0            79.1           56.4             80.4
+=================  ======  ======  ==============  =============  ===============  ==============
+
+==================  =======  =========  ==============  =============  ===============  ==============
+interface           before   after      first SS setup  first FF hold  second SS setup  second FF hold
+==================  =======  =========  ==============  =============  ===============  ==============
+crossbar output     440/0    440/0      70.3            118.1          62.9             121.4
+crossbar input      745/45   745/45     58.7            71.0           72.3             81.2
+crossbar control    450/45   450/45     178.4           83.9           227.9            104.5
+allocator request   740/0    740/0      37.1            57.7           36.3             79.8
+allocator grant     775/45   775/45     74.9            142.8          65.2             128.6
+credit hint         280/45   280/45     37.9            151.9          59.7             139.1
+configuration       250/0    250/0      388.1           85.9           406.2            86.1
+errors              650/0    650/0      146.8           64.3           204.0            68.2
+reset               450/0    450/0      16.4            145.0          229.6            147.1
+scan inputs         655/0    655/0      121.1           67.4           115.9            61.9
+scan outputs        715/0    715/0      122.5           92.9           119.4            100.3
+bond input          444.4/0  444.4/-10  92.8            -4.1           107.4            5.6
+bond output         444.4/0  444.4/0    77.3            64.2           68.0             66.8
+credits to the top  595/0    595/0      215.2           115.2          217.2            111.9
+wrapper controls    550/0    550/0      41.8            35.6           49.8             39.5
+wrapper output      615/0    615/0      151.6           96.6           105.4            109.7
+==================  =======  =========  ==============  =============  ===============  ==============
+
+The tile's own ports, whose budgets are the specification's shares:
+
+========================  =====================  =================  ==============  =============  ===============  ==============
+interface                 before                 after              first SS setup  first FF hold  second SS setup  second FF hold
+========================  =====================  =================  ==============  =============  ===============  ==============
+planar link inputs        488.8/0                488.8/0            43.4            7.7            28.5             15.5
+planar link outputs       488.8/0                488.8/0            8.0             54.5           9.4              51.9
+bond inputs               444.4/0                444.4/0            92.8            -4.1           107.4            5.6
+bond outputs              444.4/0                444.4/0            77.3            64.2           68.0             66.8
+local port inputs         400/0                  400/0              72.0            7.3            65.5             16.4
+local port outputs        400/0                  400/0              52.0            32.3           78.0             26.6
+cluster inputs            444.4/0                444.4/0            183.5           4.0            173.7            10.7
+cluster outputs           444.4/0                444.4/0            105.5           43.4           119.7            37.5
+APB inputs (pclk)         5000/0                 5000/0             4129.9          7.0            4110.7           6.9
+APB outputs (pclk)        5000/0                 5000/0             4766.5          48.1           4776.9           47.3
+scan and wrapper inputs   444.4/0                444.4/0            41.8            10.3           49.8             20.5
+scan and wrapper outputs  444.4/0                444.4/0            36.3            39.7           56.4             38.4
+core reset                bound at mean arrival  bound at pin edge  -5.4            -              174.6            -
+APB reset                 bound at mean arrival  bound at pin edge  9912.8          -              9975.3           -
+========================  =====================  =================  ==============  =============  ===============  ==============
+
+The core reset's row is the assertion bound of the first bullet above, and
+the reset's release is timed as a partition input (the reset rows of the
+partitions' tables).
