@@ -1,31 +1,25 @@
 Integration notes
 =================
 
-.. note::
-
-   Outline, Bond terminals and Open limits give release 1.0 (the
-   262.17 um tile of commit ``a780193``). The other sections were written
-   for the earlier 258.12 um tile of commit ``90ce0b3`` and are not yet
-   checked against this layout: pin spans, the mesh's strap positions and
-   its openings over the bond window, port budgets and clock insertion may
-   be stale.
-
 These notes are for the team that places the crosspoint tile in the die and
 connects it to its neighbours, the local device, the core cluster and the
 partner die. The die places the tile 48 times. The behaviour is in
 :doc:`plan` and every port and register in :doc:`interface`.
 
-Figures in Outline, Bond terminals and Open limits come from the release
-run of 2026-12-22 (a clean clone of commit ``a780193``, ``make signoff``
-and ``make handoff``); the other sections' figures come from build folder
-``build/next`` on 2026-12-21, with the tile built by commit ``90ce0b3``.
-The design is not signed off. What that leaves open for the die is listed under `Open limits`_.
+Every figure in these notes is of release 1.1, the layouts built by
+commit ``78eaf1f`` on 2026-12-22, and comes from their sign-off runs,
+``make own-checks``, ``make handoff`` and ``make tile-model-check``. Pin and
+strap positions are read from the routed tile's final DEF, and port budgets
+from the constraint files of that commit. The outline, pins, bond terminals
+and power grid are the same as in release 1.0 (commit ``a780193``), since
+the rebudget changed neither the floorplan nor the grid. The design is not signed off. What that leaves open for the
+die is listed under `Open limits`_.
 
 Outline
 -------
 
 The tile is a 262.17 um square block, with the origin of its LEF abstract
-in the south-west corner (release run of commit ``a780193``, final DEF).
+in the south-west corner (final DEF of commit ``78eaf1f``).
 
 ==============  ==============  ======================================  ===========
 instance        master          placed at (um)                          orientation
@@ -42,49 +36,78 @@ Above ``u_vport`` a strip of the tile 3.55 um high along the north edge
 holds the north link's port buffers. ``u_vport`` reaches about 9 um south
 into the horizontal arm.
 
-
 Pins
 ----
 
 Signal pins stand on the edges as placed in the routed tile. Along the
 north and south edges a position is an x coordinate, along east and west
-a y coordinate, both from the tile's origin.
+a y coordinate, both from the tile's origin. A span runs from the centre of
+a group's first pin to the centre of its last.
 
-======  ======  ==================================================  ================
-edge    layer   ports                                               span (um)
-======  ======  ==================================================  ================
-north   M7      ``n_rx_*``, ``n_tx_*``                              86.10 to 172.05
-north   M7      ``clu_rdata_in``, ``clu_req_out``                   2.06 to 78.80
-south   M7      ``s_rx_*``, ``s_tx_*``                              86.10 to 172.05
-south   M7      ``clu_rdata_out``, ``clu_req_in``                   2.06 to 78.80
-south   M5      ``loc_rx_*``, ``loc_tx_*``                          82.96 to 175.12
-south   M3      ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``,     83.57 to 174.50
-                ``scan_in``, ``scan_out``
-east    M4, M6  ``e_rx_*``, ``e_tx_*``                              90.06 to 168.01
-west    M4, M6  ``w_rx_*``, ``w_tx_*``                              90.06 to 168.01
-west    M2      ``pclk``, ``presetn``, ``apb_*``, ``wrp_*``         90.50 to 167.72
-inside  M7      ``z_rx_*``, ``z_tx_*`` (bond terminals)             over ``u_vport``
-======  ======  ==================================================  ================
+======  ======  ===========================================  ==================
+edge    layer   ports                                        span (um)
+======  ======  ===========================================  ==================
+north   M7      ``clu_rdata_in``, ``clu_req_out``            2.064 to 78.800
+north   M7      ``n_*``                                      103.888 to 158.288
+south   M7      ``clu_rdata_out``, ``clu_req_in``            2.064 to 78.800
+south   M3, M5  ``loc_rx_*``                                 82.908 to 96.525
+south   M3      ``scan_out``, ``scan_in``, ``scan_mode``,    97.749 to 102.573
+                ``scan_en``, ``rst_n``, ``clk``
+south   M7      ``s_*``                                      103.888 to 158.288
+south   M3, M5  ``loc_tx_*``                                 165.609 to 179.217
+east    M4, M6  ``e_*``                                      90.064 to 165.584
+west    M4, M6  ``w_*``                                      90.064 to 165.584
+west    M4, M6  ``pclk``, ``presetn``, ``apb_*``, ``wrp_*``  166.864 to 172.140
+inside  M7      ``z_*`` (bond terminals)                     over ``u_vport``
+======  ======  ===========================================  ==================
 
-* The four planar links use the middle third of their edges in mesh order.
-  Bit ``i`` of ``n_tx_flit`` sits at the same x as bit ``i`` of
-  ``s_rx_flit``, and ``n_rx_flit`` faces ``s_tx_flit`` likewise. East and
-  west pair up the same way in y, on the same layer. Abutting tiles then
-  connect straight across with no wiring of the die's own.
+Each edge pin is as wide as its layer's wire along the edge (0.018 um on
+M3, 0.024 um on M4 and M5, 0.032 um on M6 and M7) and reaches 0.038 um
+(M3), 0.084 um (M4, M5) or 0.070 um (M6, M7) into the tile. The cluster
+pins reach 0.6 um. The bond terminals are 0.416 um squares.
+
+* The four planar links use the middle third of their edges in mesh order,
+  so abutting tiles connect straight across with no wiring of the die's
+  own. Bit ``i`` of ``n_tx_*`` stands at the same x and on the same layer
+  as bit ``i`` of ``s_rx_*``, and ``n_rx_*`` faces ``s_tx_*`` likewise. On
+  the east and west edges ``e_tx_*`` faces ``w_rx_*`` and ``e_rx_*`` faces
+  ``w_tx_*`` in y. All 1,308 facing pairs of the routed tile match in
+  position and layer.
+* Within a link the two directions alternate bit by bit. Along the north
+  and south edges a link runs from west to east as ``credit[3]`` to
+  ``credit[0]``, ``valid``, ``vc[1]``, ``vc[0]`` and ``flit[319]`` down to
+  ``flit[0]``, on every M7 track of its span. Along the east and west edges
+  it runs from south to north as ``flit[0]`` up to ``flit[319]``,
+  ``vc[0]``, ``vc[1]``, ``valid`` and ``credit[0]`` to ``credit[3]``, on
+  every other track of M4 and M6.
 * The cluster buses enter and leave over ``u_port_n`` and ``u_port_w``,
-  outside the middle thirds. The read bus runs southbound
-  (``clu_rdata_in`` on the north edge, ``clu_rdata_out`` on the south
-  edge), and the request bus northbound, so these also meet across
-  abutting tiles.
-* The local device port is on the south edge and the APB port on the west
-  edge.
+  outside the middle thirds, on M7 tracks that keep 0.6 um clear of the
+  tile's M7 straps. ``clu_rdata_in`` and ``clu_req_out`` alternate bit by
+  bit from the west on the north edge. Each ``clu_rdata_out`` and
+  ``clu_req_in`` bit stands on the south edge at the x of the same
+  ``clu_rdata_in`` and ``clu_req_out`` bit. The read bus therefore runs
+  south and the request bus north across abutting tiles.
+* On the south edge the groups stand west to east in this order: the local
+  port's receive half, the controls, the south link and the local port's
+  transmit half. The local port takes every other track of M3 and M5, in
+  the order flit, vc, valid, credit. The controls take every other M3
+  track, from ``scan_out[30]`` and ``scan_in[30]`` in the west down to
+  chain 0, then ``scan_mode``, ``scan_en``, ``rst_n`` and ``clk``, which
+  stands nearest the centre.
+* On the west edge the APB and wrapper pins take the north end of the arm,
+  from the south ``pclk``, ``presetn``, the APB inputs, the APB outputs and
+  the wrapper controls, with ``wrp_so`` northmost.
+* Pin groups on one edge stand at least 1.2 um apart.
+* The bond terminals of ``z_rx_*`` fill the 13 west columns of the bond
+  grid and those of ``z_tx_*`` the 13 east columns, each at the mirror site
+  of its partner as given under `Bond terminals`_.
 
 Bond terminals
 --------------
 
 The 654 bond nets end in top-level M7 terminals of 0.416 um square, one per
 site of a 26 x 26 grid at 2.4 um pitch over ``u_vport``. ``make
-check-targets`` in the release run found every terminal exactly on its site
+check-targets`` found every terminal exactly on its site
 (0.000 um off the grid and off its mirror site), with the grid's columns at
 x = 131.085 +- (1.2 + 2.4k) um, on the tile's north-south centre line.
 
@@ -103,84 +126,200 @@ x = 131.085 +- (1.2 + 2.4k) um, on the tile's north-south centre line.
 * The via stack from a terminal to the bond surface belongs to die
   integration and is not drawn in the tile's GDS.
 
-
 Power grid
 ----------
 
-The tile has one supply pair, VDD and VSS, at 0.63 V (SS). The partitions
-end their grids in M6 straps, and the tile joins them and its own rows to a
-mesh of M8 (horizontal) and M9 (vertical) straps.
+The tile has one supply pair, VDD and VSS. Each partition ends its grid in
+M6 straps of 0.288 um, which are its supply pins, at 5.4 um pitch in
+``xp_port`` and at the 2.4 um bond pitch in ``xp_vport``. The tile adds M1
+and M2 rails and M5 and M6 straps over its own rows in the arms, M7 straps
+that take the partitions' M6 straps up, a mesh of M8 (horizontal) and M9
+(vertical) straps, and a finer grid over the bond window.
 
-============  ===========  =========================================  ============================
-layer         width (um)   centre lines (um)                          extent in the routed tile
-============  ===========  =========================================  ============================
-M8 VSS        1.6          y = 5.0 + 20k                              edge to edge
-M8 VDD        1.6          y = 7.6 + 20k                              edge to edge
-M9 VSS        1.6          x = 5.0 + 20k                              y = 4.2 to 245.8
-M9 VDD        1.6          x = 7.6 + 20k                              y = 6.8 to 248.4
-============  ===========  =========================================  ============================
+Mesh
+~~~~
 
-* The M8 straps run from edge to edge, so abutting tiles join east to west.
-  The positions repeat with the tile, not with a die-wide 20 um grid,
-  because 258.12 um is no multiple of 20 um.
-* The LEF abstract gives every M8 and M9 strap as a VDD or VSS pin. The die
-  connects to the tile from above on M9 and across the east and west edges
-  on M8.
-* Over the bond window the plan runs M8 and M9 through the gaps between
-  terminal rows and columns, both rails in every gap, with an opening of
-  the terminal's size plus spacing over each terminal. The mesh reaches
-  ``xp_vport``'s M6 straps through via stacks in the gaps. The routed tile
-  still has no M7, M8 or M9 over the window, so its M8 straps break there
-  and its M9 straps end south of ``u_vport``. This will be confirmed by
-  the next routed tile.
-* The static drop limit is 2.5% per rail, shared as 1.0% inside each
-  partition and 1.5% in the tile. The tile's drop assumes one feed point
-  per rail every 20 um in both directions on the M9 straps outside the
-  window, and the supply terminals inside it. The die's supply bond pads
-  must be at least that dense on every tile.
-* The drop in the README's table (25.6% on VDD, 45.7% on VSS) was computed
-  on the routed tile with one feed per rail every 40 um and none inside the
-  window, so it shows the old grid, not the plan's.
+Each layer of the mesh has a VSS and VDD pair every 20 um, 1.6 um wide and
+1.0 um apart, with 13 straps per rail (``k`` = 0 to 12 below). One pair is
+centred on each of the bond window's centre lines (x = 131.085 um and
+y = 211.773 um). The positions therefore repeat with the tile, not with a
+die-wide 20 um grid, because 262.17 um is no multiple of 20 um.
+
+======  ====  ==========  ===================  ===========================
+layer   rail  width (um)  centre lines (um)    extent in the routed tile
+======  ====  ==========  ===================  ===========================
+M8      VSS   1.6         y = 10.473 + 20k     x = 0 to 262.170
+M8      VDD   1.6         y = 13.073 + 20k     x = 0 to 262.170
+M9      VSS   1.6         x = 9.785 + 20k      y = 9.673 to 251.273
+M9      VDD   1.6         x = 12.385 + 20k     y = 12.273 to 253.873
+======  ====  ==========  ===================  ===========================
+
+* Every M8 strap reaches the east and west edges, so abutting tiles join
+  east to west. The three pairs that cross the window (y = 190.473 to
+  233.073 um) are cut over it, VSS from x = 85.120 to 175.306 um and VDD
+  from 86.864 to 177.050 um, and the window grid takes their place.
+* The M9 straps end on the outermost M8 strap of their rail and do not
+  reach the north or south edge. The die connects to them from above. The
+  three pairs under the window (x = 109.785 to 152.385 um) end at
+  y = 151.273 um (VSS) and 153.873 um (VDD), south of ``u_vport``.
+* M7 straps of 0.544 um stand in pairs 1.2 um apart at 18.146 um pitch,
+  VSS at x = 12.264 + 18.146k um and VDD 1.744 um east of it. The pitch is
+  stretched so that a pair stands 1.2 um inside each end of ``u_vport``.
+  In the middle third M7 is kept for the north link from the south edge
+  of ``u_vport`` northward, so the pairs there end at y = 154.4 um.
+  ``u_vport`` is reached by the pairs at its ends (VSS at x = 84.848 and
+  175.578 um), by one more pair in the channel west of it (VDD at
+  x = 81.808 um, VSS at 82.448 um, from y = 164.6 um north) and by the
+  window grid.
+* Over the arms the tile's rows have M1 and M2 rails of 0.018 um and pairs
+  of M5 (0.12 um) and M6 (0.288 um) straps at 10.8 um pitch.
+
+Bond window
+~~~~~~~~~~~
+
+The terminal rows and columns of the bond grid leave 27 gaps each way,
+counting the window's edges, on the lines x = 99.885 + 2.4k um and
+y = 180.573 + 2.4k um (``k`` = 0 to 26). Every row gap carries an M8 pair
+and every column gap an M9 pair, 0.64 um wide and 0.5 um apart, centred on
+the gap with VSS on its south or west side. Two M7 tracks in each column
+gap, VDD 0.8 um west of the gap's line and VSS 0.8 um east of it, drop to
+the M6 straps of ``xp_vport``.
+
+======  ====  ==========  ===================  ===========================
+layer   rail  width (um)  centre lines (um)    extent in the routed tile
+======  ====  ==========  ===================  ===========================
+M9      VSS   0.64        x = 99.315 + 2.4k    y = 169.673 to 251.273
+M9      VDD   0.64        x = 100.455 + 2.4k   y = 172.273 to 253.873
+M8      VSS   0.64        y = 180.003 + 2.4k   x = 88.985 to 170.585
+M8      VDD   0.64        y = 181.143 + 2.4k   x = 91.585 to 173.185
+M7      VDD   0.032       x = 99.088 + 2.4k    y = 180.621 to 243.831
+M7      VSS   0.032       x = 100.688 + 2.4k   y = 179.715 to 242.925
+======  ====  ==========  ===================  ===========================
+
+* The window's M8 straps run out to the tile's nearest M9 pair on each
+  side (x = 89.785 and 169.785 um for VSS), and its M9 straps to the
+  nearest M8 pair below and above (y = 170.473 and 250.473 um for VSS).
+* Between two pairs an opening 0.62 um wide stays over each terminal row
+  and column. Over every signal terminal no supply shape on M8 or M9,
+  vias included, enters a 0.576 um square (the terminal and 0.08 um on
+  each side). The grid stage checks this and fails otherwise.
+* Each of the 22 supply terminals is an M7 square of its rail on its site.
+  An M8 patch of the terminal's width joins it to its rail's strap in the
+  nearer row gap, VDD to the gap below and VSS to the gap above.
+
+Via stacks
+~~~~~~~~~~
+
+The routed tile has these supply vias on each rail.
+
+==========  ===========================================  =============  ==================
+layers      where                                        cuts per via   vias per rail
+==========  ===========================================  =============  ==================
+M6 to M7    tile M7 straps on M6 straps and M6 pins      6              496 VDD, 498 VSS
+M6 to M7    window M7 tracks on ``xp_vport``'s M6        3              729
+M7 to M8    tile M7 straps under M8 straps               147            167
+M7 to M8    window M7 tracks under the window's M8       8              729
+M7 to M8    supply terminals on their M8 patches         25             12 VDD, 10 VSS
+M8 to M9    mesh crossings                               196            148
+M8 to M9    window straps on mesh straps                 70 or 84       108
+M8 to M9    window crossings                             30             729
+==========  ===========================================  =============  ==================
+
+* Over the window a rail has a via at every crossing of its M9 and M8
+  straps, of its M8 straps and M7 tracks, and of its M7 tracks and
+  ``xp_vport``'s M6 straps, 27 x 27 of each.
+* Each ``xp_port`` is joined by 64 VDD and 64 VSS vias on 4 M7 straps per
+  rail, and ``u_vport`` by 803 VDD and 805 VSS vias on 29 M7 straps per
+  rail (its two end straps and the 27 window tracks). Every M7 strap has a
+  via on each partition pin of its rail that it crosses.
+
+Feeds and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The static drop limit is 2.5% per rail, shared as 1.0% inside each
+partition and 1.5% in the tile. The tile's IR figures assume ideal supplies
+at these feed points:
+
+* One point per rail every 20 um in both directions on the 1.6 um M9
+  straps, at y = 10 + 20k um, which gives 141 points on VDD and 154 on VSS.
+  The window's own M9 straps carry none.
+* The 22 supply terminals, 12 on VDD and 10 on VSS (see `Bond terminals`_).
+
+That is 153 feed points on VDD and 164 on VSS. They are listed in the
+``[power]`` section of the tile's sign-off configuration, which
+``scripts/power_sources.py`` writes from the tile's grid DEF. The die's
+supply bond pads must be at least that dense on every tile. The drop with
+these feeds is given under `Open limits`_.
 
 Port budgets and loads
 ----------------------
 
 The constraints give every port a share of its clock's period that lies
 outside the tile, counted from the tile's register nearest the mean clock
-arrival.
+arrival. The shares are set in ``constraints/xp_top_func.sdc`` and
+``constraints/xp_top_shift.sdc``, and ``constraints/xp_top_common.sdc``
+turns them into port delays and sets the loads. The table gives these
+files as they stand at commit ``78eaf1f``. Where they change later, the
+files hold and this table must be written again.
 
-=========================  ======================  ===========  ============  =====
-ports                      share outside the tile  ``func``     ``shift``     load
-=========================  ======================  ===========  ============  =====
-planar links               55% of ``clk``          488.8 ps     5,000 ps      10 fF
-bond nets (``z_*``)        50% of ``clk``          444.4 ps     5,000 ps      5 fF
-local port (``loc_*``)     45% of ``clk``          400.0 ps     5,000 ps      5 fF
-cluster buses (``clu_*``)  50% of ``clk``          444.4 ps     5,000 ps      10 fF
-APB (``apb_*``)            50% of ``pclk``         5,000 ps     5,000 ps      5 fF
-scan and die wrapper       50% of ``clk``          444.4 ps     5,000 ps      5 fF
-=========================  ======================  ===========  ============  =====
+==========================================================  ===============  ========  =========  =========
+ports                                                       share outside    ``func``  ``shift``  output
+                                                            the tile (func)  (ps)      (ps)       load (fF)
+==========================================================  ===============  ========  =========  =========
+planar links (``n_*``, ``e_*``, ``s_*``, ``w_*``)           55% of ``clk``   488.8     5,000      10
+bond nets (``z_*``)                                         50% of ``clk``   444.4     5,000      5
+local port (``loc_*``)                                      45% of ``clk``   400.0     5,000      5
+cluster buses (``clu_*``)                                   50% of ``clk``   444.4     5,000      10
+APB (``apb_*``)                                             50% of ``pclk``  5,000     5,000      5
+scan chains 0 to 29, ``scan_en``, ``scan_mode``, ``wrp_*``  50% of ``clk``   444.4     5,000      5
+scan chain 30                                               50% of ``pclk``  5,000     5,000      5
+==========================================================  ===============  ========  =========  =========
 
-* Every input is driven by ``BUFx4_ASAP7_75t_R``. Hold is closed with no
-  delay outside the tile.
+* In scan shift every share is 50%, of a 10,000 ps ``clk`` and of
+  ``pclk``.
+* Every input is driven by ``BUFx4_ASAP7_75t_R``. The minimum delay
+  outside the tile is 0 on every port, so hold is closed with no delay
+  outside.
+* Both clocks have 25 ps of setup and 10 ps of hold uncertainty, and cells
+  and nets take 5% early and late derates.
+* ``rst_n`` and ``presetn`` have no share in functional mode (see `Clocks
+  and resets`_). In scan shift they take 50% of ``clk`` and ``pclk``.
 * Between two abutted tiles a link path has 863.8 ps, the period less the
-  25 ps setup uncertainty. Each tile keeps its side within 45% of the
-  period less that uncertainty (375.0 ps), so 113.9 ps remain for the wire
-  between the pins and the difference between the two tiles' clock
-  arrivals.
+  setup uncertainty. Each tile keeps its side within what its budget
+  leaves, 45% of the period less that uncertainty (375.0 ps), so 113.9 ps
+  remain for the wire between the pins and the difference between the two
+  tiles' clock arrivals.
 * Across the bond each side keeps 50% less the uncertainty (419.4 ps), so
   25.0 ps remain for the bond hop and the clock difference between the two
   dies.
-* The tile's clock insertion from ``clk`` to its registers is 225 ps at
-  the earliest and 346 ps at the latest at SS, depending on the edge and
-  the input slew (the clock tree paths of ``clk`` in the slow view). The
-  die's tree must bring each tile's ``clk`` pin to the same time, and any
-  difference is taken from the margins above.
+* Because the budgets count from the tile's own clock arrival, the die's
+  tree must bring every tile's ``clk`` pin to the same time. Any difference
+  is taken from the margins above.
 
 Clocks and resets
 -----------------
 
-* ``clk`` runs at 1.125 GHz (888.8 ps) in functional mode and at 100 MHz in
-  scan shift. ``pclk`` runs at 100 MHz and is asynchronous to ``clk``.
+``clk`` runs at 1.125 GHz (888.8 ps) in functional mode and at 100 MHz in
+scan shift. ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. The
+constraints bound every path between the two clocks to one ``clk`` period
+and check no hold between them.
+
+The mean clock insertion from the ``clk`` pin to the registers, midway
+between early and late, as the clock arrival check (``make check-clocks``)
+measured it across both levels:
+
+===========================  ========  ========
+registers                    SS (ps)   FF (ps)
+===========================  ========  ========
+the top's own (7,914)        283.5     186.5
+each ``xp_port`` (3,581)     273.6 to  181.7 to
+                             283.1     188.2
+``u_vport`` (4,893)          280.4     185.2
+===========================  ========  ========
+
+The partitions' registers are aimed 6 ps before the top's. The typical
+corner was not measured.
+
 * ``rst_n`` is the mesh's core reset. It must reach both ends of every link
   and the local device, because flits and credits inside the tile are lost
   at a reset and every count restarts at 0. Partners whose synchronizers
@@ -188,29 +327,47 @@ Clocks and resets
   cycles after its reset ends.
 * ``presetn`` can be asserted alone. The core keeps its configuration copy
   and traffic is not disturbed.
-* Both resets may be asserted asynchronously. Their release is synchronized
-  inside the tile.
+* Both resets may be asserted asynchronously. Each is released through two
+  flops of its own clock inside the tile, ``rst_n`` on ``clk`` and
+  ``presetn`` on ``pclk``.
+* In functional mode the constraints bound each reset from its pin to one
+  period of its clock (888.8 ps for ``rst_n``, 10,000 ps for ``presetn``),
+  ignoring the clock latency, and check no hold on them. The tile's timing
+  views do not carry these bounds, so the die must time both resets from
+  its own constraints.
 
 Test
 ----
 
 * ``scan_mode`` high selects scan test. It bypasses the reset
-  synchronizers. In shift ``scan_en`` is also high and ``clk`` runs at
-  100 MHz.
-* Each chain is on one clock and none ends on a synchronizer.
+  synchronizers. In shift ``scan_en`` is also high, ``clk`` runs at
+  100 MHz and the tester holds ``rst_n`` and ``presetn`` high.
+* Chains are stitched by location after the first placement of each level.
+  Each chain is on one clock. The reset synchronizers' flops are not scan
+  flops and stay off the chains.
+* The scan flops chain from their inverted outputs, so a chain of odd
+  length (chains 21 to 28) shifts out the complement of what was shifted
+  in.
 
-=============  ========================  ==============  ===================
-chains         logic                     clock           flops per chain
-=============  ========================  ==============  ===================
-0 to 15        four ``xp_port``, 4 each  ``clk``         894
-16 to 20       ``u_vport``               ``clk``         976 to 978
-21 to 29       the tile's own logic      ``clk``         878 to 879
-30             the APB block             ``pclk``        90
-=============  ========================  ==============  ===================
+=============  =============================  ==========  =====================
+chains         logic                          clock       flops per chain
+=============  =============================  ==========  =====================
+0 to 3         ``u_port_n``                   ``clk``     894
+4 to 7         ``u_port_e``                   ``clk``     894
+8 to 11        ``u_port_s``                   ``clk``     894
+12 to 15       ``u_port_w``                   ``clk``     894
+16 to 20       ``u_vport``                    ``clk``     978 (16 to 19), 976
+21 to 29       the tile's own ``clk`` logic   ``clk``     879 (21 to 28), 878
+30             the APB block                  ``pclk``    90
+=============  =============================  ==========  =====================
 
+* The tile has 31 chains with 27,192 scan flops, of which the top's own
+  logic holds 8,000.
 * The die wrapper register has one boundary cell on each of the 654 bond
   nets and forms one chain from ``wrp_si`` to ``wrp_so``. It is controlled
-  by the other ``wrp_*`` ports and shifts on ``clk``.
+  by the other ``wrp_*`` ports and shifts on ``clk``. The constraints hold
+  ``wrp_intest`` and ``wrp_extest`` low in functional mode and high in
+  scan shift.
 
 Software
 --------
@@ -240,69 +397,82 @@ Local device
 Views
 -----
 
-``make handoff`` collects the views of every level into
-``build/handoff/LEVEL/`` and fails if any is missing or stale.
-``make handoff-check`` checks those folders again without building
-anything.
+``make handoff`` builds the views of every level (``make handoff-views``)
+and collects them into ``build/handoff/LEVEL/``. It fails if a view is
+missing or stale. ``make handoff-check`` checks those folders again without
+building anything. Both passed on all three levels for commit
+``78eaf1f``, so
+the tile now comes with its own abstract, timing views and parasitics, as
+the partitions do.
 
-========================================  ==================================================
-file                                      contents
-========================================  ==================================================
-``final.gds``                             layout with the kit's cells, the tile's with its
-                                          partitions' layouts
-``LEVEL.lef``                             abstract
-``LEVEL_slow.lib``, ``_typical``,         timing view at SS, TT and FF
-``_fast``
-``final.v``                               netlist without taps and fillers
-``final.spef``                            parasitics, for every corner
-``LEVEL_func.sdc``, ``LEVEL_shift.sdc``   constraints of both modes, with the files they
-and the files that they source            source
-``manifest.json``                         content hash of every file and of the final
-                                          database that each view was written from
-========================================  ==================================================
+=====================  ================================================
+file                   contents
+=====================  ================================================
+``final.gds``          layout with the kit's cells, the tile's with its
+                       partitions' layouts
+``LEVEL.lef``          abstract
+``LEVEL_slow.lib``     timing view at SS
+``LEVEL_typical.lib``  timing view at TT
+``LEVEL_fast.lib``     timing view at FF
+``final.v``            netlist without taps and fillers
+``final.spef``         parasitics, for every corner
+``LEVEL_func.sdc``     functional constraints
+``LEVEL_shift.sdc``    scan shift constraints
+``LEVEL_common.sdc``   the part of both modes that they source
+``xp_partition.sdc``   the partitions' shared part, which their common
+                       file sources
+``manifest.json``      content hash of every file and of the final
+                       database that each view was written from
+=====================  ================================================
 
+* The register file macro has no layout in the kit and stays an empty
+  cell in every GDS.
 * Each timing view is written in a session with only its corner loaded,
-  from the routed and extracted database, with constraints that leave the
-  input driver out. The tile's views take the partitions' own views of the
-  same corner.
-* The tile's abstract closes M1 to M9 over the outline. Pins stay as
-  placed, the M8 and M9 straps are supply pins, and M8 and M9 are open over
-  each bond terminal (0.496 um square, the terminal grown by the 0.04 um
-  spacing of M8) for the die's via stack.
+  from the routed database extracted for timing, with constraints that
+  leave the input driver out. The tile's views take the partitions' own
+  views of the same corner.
+* The tile's abstract closes M1 to M9 over the outline. The signal pins and
+  bond terminals stay as placed. Every M8 and M9 strap of the mesh and of
+  the window grid, and every supply terminal with its M8 patch, is a VDD or
+  VSS pin. M8 and M9 are open over each of the 654 signal terminals for
+  the die's via stack, in a 0.496 um square (the terminal grown by the
+  0.04 um spacing of M8). The supply terminals get no opening, because
+  their stack meets their own rail.
 * The partitions' abstracts close M1 to M6 and give their M6 straps as
   supply pins.
 * The kit's extraction has one set of rules, so one SPEF serves every
   corner. A short or an open stops the extraction and no SPEF is handed
-  off.
+  off. The extraction also fails if ``final.v`` is not the netlist of the
+  final database.
 * A view is recorded with the stamp of the step that wrote it and the hash
   of the final database. The hand-off fails where a view's content is not
   the recorded one or its database is not the one its GDS came from.
 * The constraints also source the sign-off command's port budget helper
-  (``/opt/signoff/sdc.tcl``), which is not copied. The manifest keeps its
-  hash.
+  from that command's installation. The helper is not copied, and the
+  manifest keeps its hash.
 * ``make tile-model-check`` compares the tile's slow and fast views with
   flat timing of the tile at its ports.
 
 Open limits
 -----------
 
-Figures from the release run of commit ``a780193`` (2026-12-22).
+Figures of commit ``78eaf1f`` (2026-12-22).
 
-* The tile's static drop is 6.79% on VDD (over ``u_port_w``) and 7.08% on
-  VSS (in the north strip) against its 1.5% share, with one feed point per
-  rail every 20 um on M9 outside the window and the 22 supply terminals
-  (153 VDD and 164 VSS points). The partitions' own drops are 0.69% and
-  0.53%. See the run record of 2026-12-22 on the tile's denser grid.
+* The tile's static drop is 6.29% on VDD and 6.71% on VSS, both in the
+  north strip, against its 1.5% share, with the feed points given under
+  `Power grid`_. The partitions' own drops are 0.69% and 0.53%. See the run
+  record of 2026-12-22 on the tile's denser grid.
 * The 654 bond ports fail the sign-off command's port buffer item, which
-  counts a hardened block's pin as logic; ``make check-bond`` stands in.
-* Flat timing across the levels misses setup by 5.4 ps at SS (the core
-  reset's bound into ``u_port_s``'s input registers) and hold by 4.1 ps at
-  FF (``u_vport``'s bond inputs inside the partition).
-* The partitions' grant registers are clocked 31.1 to 33.0 ps after their
+  counts a hardened block's pin as logic. ``make check-bond`` stands in
+  for it.
+* The partitions' grant registers are clocked 31.1 to 35.1 ps after their
   reference register at SS, against the 30 ps of the clock arrival check.
+  They hang one buffer late by design, for the allocator loop.
 * The register file macro has one typical view (25 C, 0.7 V), which every
   corner uses. The budgets give it 10% of derate.
-* The tile's timing views were not compared with flat timing in the
-  release run (``make tile-model-check`` was not run there).
+* The tile's timing views agree with flat timing at its ports within
+  3.7 ps (``clu_req_in`` setup at SS), except at ``rst_n`` (238.4 ps) and
+  ``presetn`` (71.7 ps), whose bounds from the pin (see `Clocks and
+  resets`_) the views cannot carry (``make tile-model-check``).
 * The views leave out path exceptions with ``-through`` or ``-to`` points.
 * The abstracts carry no antenna data.
