@@ -701,8 +701,8 @@ the top, functional mode     mean arrival                  edge, as the bound ig
 
 Every other interface met in the first run at SS and FF in both modes, with
 the slack in the tables below, so its budget is kept. The thinnest were the
-north link's outputs (8.0 ps) and the link inputs' hold (7.7 ps), both
-inside the top's own share. Rebuilding the levels on the new set showed the
+north link's outputs (8.0 ps of setup at SS) and the west link's inputs
+(7.7 ps of hold at FF). Rebuilding the levels on the new set showed the
 tile's clock feeds as the cause of most of the gap between the top's own
 timing and flat timing: the feed balance read the partitions' clock pins
 late and their insertion from the view's tree paths, which left the

@@ -456,10 +456,10 @@ file                   contents
 Open limits
 -----------
 
-Figures of commit ``78eaf1f`` (2026-12-22).
+Figures of commit ``78eaf1f`` (2026-12-22, ``make signoff`` of release 1.1).
 
-* The tile's static drop is 6.29% on VDD and 6.71% on VSS, both in the
-  north strip, against its 1.5% share, with the feed points given under
+* The tile's static drop is 6.79% on VDD (over ``u_port_w``) and 7.12% on
+  VSS (in the north strip) against its 1.5% share, with the feed points given under
   `Power grid`_. The partitions' own drops are 0.69% and 0.53%. See the run
   record of 2026-12-22 on the tile's denser grid.
 * The 654 bond ports fail the sign-off command's port buffer item, which

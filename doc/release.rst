@@ -1,5 +1,38 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of the Nudibranch-XP tile is the layout built by commit
+``78eaf1f`` (2026-12-22): release 1.0 on the rebudgeted constraint set,
+with the clock feeds balanced so that flat timing across the levels
+passes. It is **not signed off**.
+
+* Built and signed off by ``make signoff`` (``--record``) from a clean clone
+  of commit ``53e6665`` on a fresh build folder, THREADS=4, on 2026-12-22.
+  Its final layouts are the same as those of the rebudget's own build.
+* ``xp_port``: SIGNOFF PASS. ``xp_vport``: SIGNOFF PASS (setup +5.0 ps,
+  hold +5.3 ps).
+* ``xp_top``: SIGNOFF OPEN on two items, both in ``signoff/pending``.
+  Setup is +20.0 ps at SS and hold +7.0 ps at FF. The static drop is
+  6.79% (VDD) and 7.12% (VSS) against the tile's 1.5% share, after three
+  attempts at the grid. The 654 bond ports fail the port buffer item, which
+  counts a hardened block's pin as logic, and the bond port check of
+  ``make own-checks`` stands in and passes.
+* Own checks: scan shift, four-state, targets, bond ports and flat timing
+  pass (setup +9.4 ps at SS, hold +5.6 ps at FF). The clock arrival check
+  finds the partitions' grant registers 31.1 to 35.1 ps after their
+  reference against 30 ps, by design.
+* Views: ``make handoff`` and ``make handoff-check`` pass on every level,
+  and the tile's views agree with flat timing within 3.7 ps at every port
+  but the two resets, whose bounds the views cannot carry.
+* Open for the hand-off: the static drop, the typical-only register file
+  view, and 128,336 cells placed, tie cells in, 17% over the estimate of
+  about 110,000.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the Nudibranch-XP tile is the layout built by commit
 ``a780193`` (2026-12-22). It is **not signed off**.
@@ -21,8 +54,9 @@ Release 1.0 of the Nudibranch-XP tile is the layout built by commit
   staleness check.
 * Open for the hand-off: the integration notes are only partly rewritten for
   this layout, the rebudget from flat timing was not done, the register
-  file macro has a typical view only, and the tile holds 130,391 cells
-  placed with tie cells, 19% over the estimate of about 110,000.
+  file macro has a typical view only, and the tile holds 128,773 cells
+  placed, tie cells in (17% over the estimate of about 110,000). This note
+  first gave 130,391, which counted the 1,618 tie cells twice.
 
 The figures and what is open are in the README's tables and in
 ``signoff/pending``.

@@ -85,6 +85,29 @@ clock arrival check still fails on the grant registers alone (31.1 to
 35.1 ps from their reference against 30 ps), which hang one buffer late by
 design.
 
-Not checked here: the tile's views against flat timing
-(``make tile-model-check``) and the hand-off, which the sign-off section
-below lists where they ran.
+Sign-off
+--------
+
+The partitions of run 7 were signed off in whole runs (``--record``):
+``xp_port`` SIGNOFF PASS (its layout is the release's, setup +3.1 ps) and
+``xp_vport`` SIGNOFF PASS (setup +5.0 ps, hold +5.3 ps). Run 4's
+``xp_port`` had failed setup by 9.8 ps at ``rx_vc[0]``. The tile's run in
+the same build folder met setup (+20.0 ps) and hold (+7.0 ps) but failed
+levels, since the partitions' runs had their own output folders, so its
+power (49.6 mW) and drop left the partitions out.
+
+``make signoff`` (``--record``) then ran from a clean clone of commit
+``53e6665`` on a fresh build folder with an empty home folder. Its final
+DEFs are the same files as run 7's. Verdicts: ``xp_port`` and ``xp_vport``
+SIGNOFF PASS, ``xp_top`` SIGNOFF OPEN (26 passed)::
+
+  figures: ... power_mw=313.52 period_ns=0.8888 setup_slack_ns=0.019976 hold_slack_ns=0.007031 ...
+  fail drop/VDD: 6.7936 % (at most 1.5), 47.6 mV at u_port_w (40.446, 44.856)
+  fail drop/VSS: 7.1197 % (at most 1.5), 49.8 mV at port_buffer_2243 (127.818, 260.82)
+  SIGNOFF OPEN xp_top (not signed off): 26 passed; open: ir, electrical
+
+``make handoff`` and ``handoff-check`` passed on every level. ``make
+tile-model-check`` found the tile's views within 3.7 ps of flat timing at
+every port but ``rst_n`` (238.4 ps) and ``presetn`` (71.7 ps), whose
+bounds from the pin the views cannot carry. Not run: a ``--release`` run of
+the new record.

@@ -157,6 +157,20 @@ xp_top    north strip, window grid,       partial   slack (-54.6 ps), electrical
 xp_top    link stations spread, hold and  whole     ir (6.79%, 7.08%), electrical (bond ports);
           SLVT fixed in the ECO                     the other fails were the row above's pending
                                                     rows, which nothing failed
+xp_vport  rebudget: bond hold margin      whole     electrical (``z_rx_flit[145]`` without a port
+                                                    buffer)
+xp_port   placement hold buffers off      whole     slack (-9.8 ps at the link inputs)
+          every input port
+xp_vport  hold buffers off the bond       whole     none (SIGNOFF PASS)
+          inputs alone
+xp_port   the release layout again        whole     none (SIGNOFF PASS)
+xp_top    rebudget, clock feeds           whole     levels (the partitions' runs were in folders of
+          balanced on like measures                 their own, so power and drop left them out), ir,
+                                                    electrical (bond ports)
+xp_port   release 1.1, clean clone        whole     none (SIGNOFF PASS)
+xp_vport  release 1.1, clean clone        whole     none (SIGNOFF PASS)
+xp_top    release 1.1, clean clone        whole     ir (6.79%, 7.12%), electrical (bond ports), both
+                                                    open in the pending list
 ========  ==============================  ========  =================================================
 
 The gatesim failure came from a bench that did not build while it was being edited. The last ``xp_vport`` run
@@ -191,3 +205,5 @@ Records
 * ``2026-12-22-tile-eco.rst``: the tile's ECO stage, hold with the clock feeds and the SLVT share.
 * ``2026-12-22-tile-grid.rst``: the denser grid tried on the closed tile (third attempt at the static drop).
 * ``2026-12-22-release.rst``: release 1.0, ``make signoff`` from a clean clone and every level's ``--release`` run.
+* ``2026-12-22-rebudget.rst``: the rebudget from the clean flat run, the tile's rebuilds that closed flat timing and
+  the second flat run (reports in ``flat/``).
