@@ -204,15 +204,76 @@ proc m7_strap_grid {} {
   list $pitch [expr {fmod($first, $pitch)}] $::m7_strap_spacing
 }
 
-# Centre lines of the M7 straps in microns
-proc m7_strap_centres {} {
+# M7 SPINES
+# Sign-off's drop analysis draws each partition's current at the middle of its M6 supply pins, where the tile's
+# pairs stood 8 to 10 um away, so that the pins' own metal carried the whole current (37 of 47.6 mV in release
+# 1.1). Over the centre line of each xp_port a VDD strap runs right over that middle, between two VSS straps
+# m7_spine_spacing from it. Partitions in one column share their spine. Each strap is {net centre}, in microns.
+proc m7_spine_straps {} {
+  set step [expr {$::m7_strap_width + $::m7_spine_spacing}]
+  set straps {}
+  foreach inst [partition_insts xp_port] {
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    set centre [expr {round(($x0 + $x1) / 2 * 1000) / 1000.0}]
+    lappend straps [list VSS [expr {$centre - $step}]] [list VDD $centre] [list VSS [expr {$centre + $step}]]
+  }
+  lsort -unique -real -index 1 $straps
+}
+
+# NORTH STRIP FEEDS
+# The north strip's rows lie over xp_vport's north edge, where the tile grid has M6 but no M7 between the pairs
+# at xp_vport's ends, so that its rails carried the strip's current some 45 um to either end (7.1% of drop in
+# release 1.1). Short M7 feeds join the strip's M6 pair to the M8 mesh. They stand on terminal columns, which the
+# north link's columns keep clear of: on every strip_feed_step-th pair of columns, VDD on the west column and VSS
+# on the east one. Each feed is {net x}, in microns.
+proc strip_feeds {} {
+  lassign [bond_window] x0 y0 x1 y1 pitch
+  set columns [expr {round(($x1 - $x0) / $pitch)}]
+  set feeds {}
+  for {set column 0} {$column + 1 < $columns} {incr column $::strip_feed_step} {
+    lappend feeds [list VDD [expr {$x0 + ($column + 0.5) * $pitch}]] [list VSS [expr {$x0 + ($column + 1.5) * $pitch}]]
+  }
+  return $feeds
+}
+
+# The tile's M7 pairs as {centre centre}, and those that the spines replace: the pair nearest each spine is left
+# out, so that the M7 tracks over the partitions that the cluster buses' pins take are as many as before the spines.
+proc m7_tile_pairs {{which kept}} {
   lassign [m7_strap_grid] pitch offset spacing
   set side [microns [[[ord::get_db_block] getDieArea] dx]]
-  set centres {}
+  set pairs {}
   for {set x [expr {$offset + $::m7_strap_width / 2}]} {$x < $side} {set x [expr {$x + $pitch}]} {
-    lappend centres $x [expr {$x + $::m7_strap_width + $spacing}]
+    lappend pairs [list $x [expr {$x + $::m7_strap_width + $spacing}]]
   }
-  return $centres
+  set dropped {}
+  foreach strap [m7_spine_straps] {
+    lassign $strap net_name centre
+    if {$net_name ne "VDD"} continue
+    set best {}
+    foreach pair $pairs {
+      set distance [expr {abs(([lindex $pair 0] + [lindex $pair 1]) / 2 - $centre)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $pair]
+      }
+    }
+    lappend dropped [lindex $best 1]
+  }
+  if {$which eq "dropped"} {
+    return $dropped
+  }
+  lmap pair $pairs {
+    if {$pair in $dropped} continue
+    set pair
+  }
+}
+
+# Centre lines of the M7 straps in microns, the spines' included
+proc m7_strap_centres {} {
+  set centres [concat {*}[m7_tile_pairs]]
+  foreach strap [m7_spine_straps] {
+    lappend centres [lindex $strap 1]
+  }
+  lsort -real $centres
 }
 
 # LOOPS THROUGH THE TOP

@@ -216,6 +216,50 @@ foreach inst [macros] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x [lindex $partition_halo 0] -halo_width_y [lindex $partition_halo 1]
 
+# SOUTH EDGE ROWS
+# The local port's and the controls' pins on M3 and M5 keep pdngen's via stacks off the two outer rails under the
+# south arm, so that those rails were fed along their length from the stacks beyond the pins (26.4 mV of drop
+# on VSS at the arm's west end in a trial of 2026-12-23). The first rows of the arm hold no cells: a hard
+# blockage between the taps.
+set edge_rows 2
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [$row_height dy]
+set arm_low 0
+set arm_high $side
+foreach inst [partition_insts xp_port] {
+  set box [$inst getBBox]
+  if {[$box xMin] < $side / 2} {
+    set arm_low [expr {max($arm_low, [$box xMax] + [dbu [lindex $partition_halo 0]])}]
+  } else {
+    set arm_high [expr {min($arm_high, [$box xMin] - [dbu [lindex $partition_halo 0]])}]
+  }
+}
+set taps {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMin] >= $edge_rows * $row_height || [$box xMax] <= $arm_low || [$box xMin] >= $arm_high} continue
+  if {[[$inst getMaster] isBlock]} continue
+  lappend taps [list [$box yMin] [$box xMin] [$box xMax]]
+}
+set edge_blockages 0
+for {set row 0} {$row < $edge_rows} {incr row} {
+  set y [expr {$row * $row_height}]
+  set x $arm_low
+  foreach tap [lsort -integer -index 1 [lmap tap $taps {if {[lindex $tap 0] != $y} continue; set tap}]] {
+    lassign $tap tap_y tap_x0 tap_x1
+    if {$tap_x0 > $x} {
+      odb::dbBlockage_create $block $x $y $tap_x0 [expr {$y + $row_height}]
+      incr edge_blockages
+    }
+    set x [expr {max($x, $tap_x1)}]
+  }
+  if {$x < $arm_high} {
+    odb::dbBlockage_create $block $x $y $arm_high [expr {$y + $row_height}]
+    incr edge_blockages
+  }
+}
+puts "south edge rows: $edge_blockages hard blockages in the first $edge_rows rows of the south arm"
+
 # NORTH STRIP
 # The strip's rows are kept for the north link's buffers, which are placed by hand beside their pins. A soft
 # blockage keeps the global placer out of them; a hard one fails the placement check, since the taps stand in it.

@@ -158,7 +158,8 @@ proc mesh_straps {strap offset} {
 proc window_reach {m8_straps m9_straps} {
   lassign $::m8_strap m8_width
   lassign $::m9_strap m9_width
-  set spacing $::wide_strap_spacing
+  # pdngen keeps a strap one spacing off the keep-out, which itself stands one spacing off the window's straps
+  set spacing [expr {2 * $::wide_strap_spacing}]
   list \
     [nearest_pair_edge $m9_straps $m9_width [expr {$::columns_x0 - $spacing}] -1 $::rows_y0 $::rows_y1] \
     [nearest_pair_edge $m9_straps $m9_width [expr {$::columns_x1 + $spacing}] 1 $::rows_y0 $::rows_y1] \
@@ -171,9 +172,15 @@ lassign $reach rows_x0 rows_x1 columns_y0 columns_y1
 puts [format "window grid: M8 from %.3f to %.3f um, M9 from %.3f to %.3f um" $rows_x0 $rows_x1 $columns_y0 $columns_y1]
 
 # TILE KEEP-OUTS
-# The tile grid keeps M7 off the middle third from the south edge of xp_vport to the north edge, where the north
-# link and its buffers run, M8 off the band of the window's M8 straps and M9 off the band of its M9 straps.
-set obstructions [keep_out [list \
+# The tile grid keeps M7 off the pairs that the spines replace, and off the middle third from the south edge of
+# xp_vport to the north edge, where the north link and its buffers run, M8 off the band of the window's M8 straps
+# and M9 off the band of its M9 straps.
+set dropped_pairs {}
+foreach pair [m7_tile_pairs dropped] {
+  lassign $pair first second
+  lappend dropped_pairs [list M7 [expr {$first - $m7_strap_width}] 0 [expr {$second + $m7_strap_width}] $side]
+}
+set obstructions [keep_out [list {*}$dropped_pairs \
   [list M7 [expr {$side / 3}] $vport_y0 [expr {2 * $side / 3}] $side] \
   [list M8 [expr {$rows_x0 - $wide_strap_spacing}] [expr {$rows_y0 - $wide_strap_spacing}] \
     [expr {$rows_x1 + $wide_strap_spacing}] [expr {$rows_y1 + $wide_strap_spacing}]] \
@@ -187,13 +194,36 @@ set obstructions [keep_out [list \
 define_pdn_grid -name tile -voltage_domains CORE
 add_pdn_stripe -grid tile -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid tile -layer M2 -width $rail_width -followpins
-foreach layer_name {M5 M6} strap [list $m5_strap $m6_strap] {
-  lassign $strap width spacing pitch
-  add_pdn_stripe -grid tile -layer $layer_name -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
+# Beside the grid's M6 pairs, one pair runs along the south edges of the north partitions, whose rows stood 9.5 um
+# from the nearest pair, and one across the north strip, which the grid's pairs miss.
+lassign $m5_strap width spacing pitch
+add_pdn_stripe -grid tile -layer M5 -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
+lassign $m6_strap width spacing pitch
+add_pdn_stripe -grid tile -layer M6 -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
+set extra_pairs {}
+foreach inst [partition_insts xp_port] {
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  if {$y0 < $side / 2} continue
+  lappend extra_pairs [expr {round(($y0 - $m6_edge_clearance - 1.5 * $width - $spacing) * 1000) / 1000.0}]
 }
+set strip_vss [expr {round(($vport_y1 + $m6_edge_clearance + $width / 2) * 1000) / 1000.0}]
+lappend extra_pairs $strip_vss
+foreach first [lsort -unique -real $extra_pairs] {
+  set from_grid [expr {fmod($first - $pitch / 4, $pitch)}]
+  if {min($from_grid, $pitch - $from_grid) < 2 * $width + $spacing + 0.5} {
+    error "grid: the extra M6 pair at $first um falls on a pair of the tile's M6 grid"
+  }
+  add_pdn_stripe -grid tile -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $first -number_of_straps 1
+}
+set strip_pair [list VSS $strip_vss VDD [expr {$strip_vss + $width + $spacing}]]
 lassign [m7_strap_grid] pitch offset spacing
 add_pdn_stripe -grid tile -layer M7 -width $m7_strap_width -spacing $spacing -pitch $pitch \
   -offset [expr {$offset + $m7_strap_width / 2}]
+foreach strap [lsort -index 0 [m7_spine_straps]] {
+  lassign $strap net_name centre
+  add_pdn_stripe -grid tile -layer M7 -width $m7_strap_width -pitch $side -offset $centre -number_of_straps 1 \
+    -nets $net_name
+}
 foreach layer_name {M8 M9} strap [list $m8_strap $m9_strap] offset [list $m8_offset $m9_offset] {
   lassign $strap width spacing pitch
   add_pdn_stripe -grid tile -layer $layer_name -width $width -spacing $spacing -pitch $pitch -offset $offset
@@ -306,6 +336,59 @@ define_pdn_grid -existing
 add_pdn_connect -grid existing_grid -layers {M7 M8}
 pdngen
 
+# NORTH STRIP FEEDS
+# Each M7 feed has the tile straps' width and runs from the strip's M6 strap of its net across the nearest M8
+# strap of that net. Its two vias are those that pdngen made where the tile's M7 straps cross M6 and M8 straps of
+# the same widths: a pdngen run over the existing grid for M6 to M7 set a second array beside some of the tile's
+# own, 28 cut spacing markers.
+proc strap_via {bottom width height} {
+  foreach net_name {VDD VSS} {
+    foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne $bottom} continue
+        lassign [box_microns $box] x0 y0 x1 y1
+        if {abs($x1 - $x0 - $width) < 0.001 && abs($y1 - $y0 - $height) < 0.001} {
+          return $via
+        }
+      }
+    }
+  }
+  error "grid: no $bottom via of $width by $height um in the tile grid to copy for the strip feeds"
+}
+lassign $m6_strap m6_width
+lassign $m8_strap m8_width
+set m6_via [strap_via M6 $m7_strap_width $m6_width]
+set m7_via [strap_via M7 $m7_strap_width $m8_width]
+set m8_straps [tile_straps M8 $m8_width]
+set feed_count 0
+foreach feed [strip_feeds] {
+  lassign $feed net_name x
+  set m6_y [dict get $strip_pair $net_name]
+  set best {}
+  foreach strap $m8_straps {
+    lassign $strap strap_net centre low high
+    if {$strap_net ne $net_name || $low > $x || $high < $x} continue
+    if {$best eq "" || abs($centre - $m6_y) < abs($best - $m6_y)} {
+      set best $centre
+    }
+  }
+  if {$best eq ""} {
+    error "grid: no M8 $net_name strap over the north strip feed at $x um"
+  }
+  set low [expr {min($best - $m8_width / 2, $m6_y - $m6_width / 2)}]
+  set high [expr {max($best + $m8_width / 2, $m6_y + $m6_width / 2)}]
+  set half [expr {$m7_strap_width / 2}]
+  set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  odb::dbSBox_create $wire [$tech findLayer M7] {*}[lmap value [list [expr {$x - $half}] $low [expr {$x + $half}] $high] {
+    dbu $value
+  }] STRIPE
+  odb::dbSBox_create $wire $m6_via [dbu $x] [dbu $m6_y] STRIPE
+  odb::dbSBox_create $wire $m7_via [dbu $x] [dbu $best] STRIPE
+  incr feed_count
+}
+
 # CHECKS
 proc box_via {box} {
   set via [$box getBlockVia]
@@ -345,7 +428,8 @@ if {$covered} {
 
 # Vias and cuts of each rail by cut layer, in the window and elsewhere, and the M6 vias on each partition. The
 # rails of a partition need not have as many M6 pins, so each must instead be joined by as many M7 straps as the
-# other, and every M7 strap must have a via on each pin of its net that it crosses.
+# other (the spines' extra VSS strap aside), and every M7 strap must have a via on each pin of its net that it
+# crosses.
 set via_counts [dict create]
 set via_points [dict create]
 lassign [list $columns_x0 $rows_y0 $columns_x1 $rows_y1] wx0 wy0 wx1 wy1
@@ -387,6 +471,8 @@ foreach terminal $supply_terminals {
   lappend lines [format "  %s terminal at %.3f %.3f um" $net_name [site_coordinate $centre_x $column] \
     [site_coordinate $centre_y $row]]
 }
+lappend lines [format "north strip: M6 pair at %.3f um (VSS) and %.3f um (VDD), %d M7 feeds" \
+  [dict get $strip_pair VSS] [dict get $strip_pair VDD] $feed_count]
 lappend lines "vias (cuts) by lower layer:"
 foreach layer {M6 M7 M8} {
   foreach place {window tile} {
@@ -454,7 +540,15 @@ foreach inst [macros] {
   lassign $joined vdd_straps vss_straps
   lappend lines [format "  %-8s VDD %d on %d straps, VSS %d on %d straps, %d crossings without a via" $name \
     $vdd $vdd_straps $vss $vss_straps $missed]
-  if {$vdd_straps != $vss_straps || $vdd_straps == 0 || $missed} {
+  # The tile's pairs give both rails one strap each; a spine gives VSS one more.
+  set spine_extra 0
+  foreach strap [m7_spine_straps] {
+    lassign $strap net_name centre
+    if {$centre > [microns [[$inst getBBox] xMin]] && $centre < [microns [[$inst getBBox] xMax]]} {
+      incr spine_extra [expr {$net_name eq "VSS" ? 1 : -1}]
+    }
+  }
+  if {$vdd_straps + $spine_extra != $vss_straps || $vdd_straps == 0 || $missed} {
     lappend uneven $name
   }
 }

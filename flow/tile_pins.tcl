@@ -141,6 +141,18 @@ proc link_order {prefix groups} {
   interleave [lmap group $groups {lmap name $group {string cat ${prefix}_$name}}]
 }
 set slots [span_slots [dict get $south_spans link] $link_layers_vertical all]
+# The north pins keep clear of the strip's M7 feeds, and each south pin stands where its north partner does.
+set half [expr {$m7_strap_width / 2 + $strip_feed_clearance}]
+set slots [lmap slot $slots {
+  set clear 1
+  foreach feed [strip_feeds] {
+    if {abs([lindex $slot 0] - [lindex $feed 1]) < $half} {
+      set clear 0
+    }
+  }
+  if {!$clear} continue
+  set slot
+}]
 set north [spread [link_order n $link_groups] [lsort -real -decreasing -index 0 $slots]]
 place_on_edge north $north
 place_on_edge south [partners $north {n_rx_ s_tx_ n_tx_ s_rx_}]

@@ -218,6 +218,16 @@ proc init_row_spans {} {
     set box [$inst getBBox]
     take_span [$box yMin] [$box xMin] [$box xMax]
   }
+  # Rows under a hard blockage are taken too.
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    dict for {y spans} $::row_spans {
+      if {$y >= [$box yMin] && $y + $::row_height <= [$box yMax]} {
+        take_span $y [$box xMin] [$box xMax]
+      }
+    }
+  }
 }
 
 proc take_span {y x0 x1} {

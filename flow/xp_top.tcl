@@ -55,8 +55,12 @@ set m7_strap_width 0.544
 set m7_strap_spacing 1.2
 set m7_strap_pitch 19.2
 set m7_end_margin 1.2
-set m8_strap {1.6 1.0 20.0}
-set m9_strap {1.6 1.0 20.0}
+set m7_spine_spacing 0.2              ;# pdngen drops a strap nearer than about 0.15 um to the last one
+set m6_edge_clearance 0.3              ;# from a partition's edge to the tile's M6 pair beside it
+set strip_feed_step 6                  ;# terminal columns from one pair of strip feeds to the next
+set strip_feed_clearance 0.2           ;# from a strip feed to the north pins beside it
+set m8_strap {1.8 1.0 6.0}
+set m9_strap {1.8 1.0 6.0}
 set wide_strap_spacing 1.0              ;# beside a strap of 1 um or more over a run of 1.8 um
 
 # Over the bond window M8 and M9 carry a VDD and VSS strap in every gap between terminal rows and columns, and

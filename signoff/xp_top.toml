@@ -98,147 +98,134 @@ reason = "snapshot counts change only in a snapshot handshake, which has complet
 # tile's M9 straps beyond the bond window, and each supply terminal in the window.
 [power]
 sources.VDD = [
-  ["M9", 12.385, 30.000],
-  ["M9", 12.385, 50.000],
-  ["M9", 12.385, 70.000],
-  ["M9", 12.385, 90.000],
-  ["M9", 12.385, 110.000],
-  ["M9", 12.385, 130.000],
-  ["M9", 12.385, 150.000],
-  ["M9", 12.385, 170.000],
-  ["M9", 12.385, 190.000],
-  ["M9", 12.385, 210.000],
-  ["M9", 12.385, 230.000],
-  ["M9", 12.385, 250.000],
-  ["M9", 32.385, 30.000],
-  ["M9", 32.385, 50.000],
-  ["M9", 32.385, 70.000],
-  ["M9", 32.385, 90.000],
-  ["M9", 32.385, 110.000],
-  ["M9", 32.385, 130.000],
-  ["M9", 32.385, 150.000],
-  ["M9", 32.385, 170.000],
-  ["M9", 32.385, 190.000],
-  ["M9", 32.385, 210.000],
-  ["M9", 32.385, 230.000],
-  ["M9", 32.385, 250.000],
-  ["M9", 52.385, 30.000],
-  ["M9", 52.385, 50.000],
-  ["M9", 52.385, 70.000],
-  ["M9", 52.385, 90.000],
-  ["M9", 52.385, 110.000],
-  ["M9", 52.385, 130.000],
-  ["M9", 52.385, 150.000],
-  ["M9", 52.385, 170.000],
-  ["M9", 52.385, 190.000],
-  ["M9", 52.385, 210.000],
-  ["M9", 52.385, 230.000],
-  ["M9", 52.385, 250.000],
-  ["M9", 72.385, 30.000],
-  ["M9", 72.385, 50.000],
-  ["M9", 72.385, 70.000],
-  ["M9", 72.385, 90.000],
-  ["M9", 72.385, 110.000],
-  ["M9", 72.385, 130.000],
-  ["M9", 72.385, 150.000],
-  ["M9", 72.385, 170.000],
-  ["M9", 72.385, 190.000],
-  ["M9", 72.385, 210.000],
-  ["M9", 72.385, 230.000],
-  ["M9", 72.385, 250.000],
-  ["M9", 92.385, 30.000],
-  ["M9", 92.385, 50.000],
-  ["M9", 92.385, 70.000],
-  ["M9", 92.385, 90.000],
-  ["M9", 92.385, 110.000],
-  ["M9", 92.385, 130.000],
-  ["M9", 92.385, 150.000],
-  ["M9", 92.385, 170.000],
-  ["M9", 92.385, 190.000],
-  ["M9", 92.385, 210.000],
-  ["M9", 92.385, 230.000],
-  ["M9", 92.385, 250.000],
-  ["M9", 112.385, 30.000],
-  ["M9", 112.385, 50.000],
-  ["M9", 112.385, 70.000],
-  ["M9", 112.385, 90.000],
-  ["M9", 112.385, 110.000],
-  ["M9", 112.385, 130.000],
-  ["M9", 112.385, 150.000],
-  ["M9", 132.385, 30.000],
-  ["M9", 132.385, 50.000],
-  ["M9", 132.385, 70.000],
-  ["M9", 132.385, 90.000],
-  ["M9", 132.385, 110.000],
-  ["M9", 132.385, 130.000],
-  ["M9", 132.385, 150.000],
-  ["M9", 152.385, 30.000],
-  ["M9", 152.385, 50.000],
-  ["M9", 152.385, 70.000],
-  ["M9", 152.385, 90.000],
-  ["M9", 152.385, 110.000],
-  ["M9", 152.385, 130.000],
-  ["M9", 152.385, 150.000],
-  ["M9", 172.385, 30.000],
-  ["M9", 172.385, 50.000],
-  ["M9", 172.385, 70.000],
-  ["M9", 172.385, 90.000],
-  ["M9", 172.385, 110.000],
-  ["M9", 172.385, 130.000],
-  ["M9", 172.385, 150.000],
-  ["M9", 172.385, 170.000],
-  ["M9", 172.385, 190.000],
-  ["M9", 172.385, 210.000],
-  ["M9", 172.385, 230.000],
-  ["M9", 172.385, 250.000],
-  ["M9", 192.385, 30.000],
-  ["M9", 192.385, 50.000],
-  ["M9", 192.385, 70.000],
-  ["M9", 192.385, 90.000],
-  ["M9", 192.385, 110.000],
-  ["M9", 192.385, 130.000],
-  ["M9", 192.385, 150.000],
-  ["M9", 192.385, 170.000],
-  ["M9", 192.385, 190.000],
-  ["M9", 192.385, 210.000],
-  ["M9", 192.385, 230.000],
-  ["M9", 192.385, 250.000],
-  ["M9", 212.385, 30.000],
-  ["M9", 212.385, 50.000],
-  ["M9", 212.385, 70.000],
-  ["M9", 212.385, 90.000],
-  ["M9", 212.385, 110.000],
-  ["M9", 212.385, 130.000],
-  ["M9", 212.385, 150.000],
-  ["M9", 212.385, 170.000],
-  ["M9", 212.385, 190.000],
-  ["M9", 212.385, 210.000],
-  ["M9", 212.385, 230.000],
-  ["M9", 212.385, 250.000],
-  ["M9", 232.385, 30.000],
-  ["M9", 232.385, 50.000],
-  ["M9", 232.385, 70.000],
-  ["M9", 232.385, 90.000],
-  ["M9", 232.385, 110.000],
-  ["M9", 232.385, 130.000],
-  ["M9", 232.385, 150.000],
-  ["M9", 232.385, 170.000],
-  ["M9", 232.385, 190.000],
-  ["M9", 232.385, 210.000],
-  ["M9", 232.385, 230.000],
-  ["M9", 232.385, 250.000],
-  ["M9", 252.385, 30.000],
-  ["M9", 252.385, 50.000],
-  ["M9", 252.385, 70.000],
-  ["M9", 252.385, 90.000],
-  ["M9", 252.385, 110.000],
-  ["M9", 252.385, 130.000],
-  ["M9", 252.385, 150.000],
-  ["M9", 252.385, 170.000],
-  ["M9", 252.385, 190.000],
-  ["M9", 252.385, 210.000],
-  ["M9", 252.385, 230.000],
-  ["M9", 252.385, 250.000],
+  ["M9", 6.485, 10.000],
+  ["M9", 6.485, 30.000],
+  ["M9", 6.485, 50.000],
+  ["M9", 6.485, 70.000],
+  ["M9", 6.485, 90.000],
+  ["M9", 6.485, 110.000],
+  ["M9", 6.485, 130.000],
+  ["M9", 6.485, 150.000],
+  ["M9", 6.485, 170.000],
+  ["M9", 6.485, 190.000],
+  ["M9", 6.485, 210.000],
+  ["M9", 6.485, 230.000],
+  ["M9", 6.485, 250.000],
+  ["M9", 30.485, 10.000],
+  ["M9", 30.485, 30.000],
+  ["M9", 30.485, 50.000],
+  ["M9", 30.485, 70.000],
+  ["M9", 30.485, 90.000],
+  ["M9", 30.485, 110.000],
+  ["M9", 30.485, 130.000],
+  ["M9", 30.485, 150.000],
+  ["M9", 30.485, 170.000],
+  ["M9", 30.485, 190.000],
+  ["M9", 30.485, 210.000],
+  ["M9", 30.485, 230.000],
+  ["M9", 30.485, 250.000],
+  ["M9", 54.485, 10.000],
+  ["M9", 54.485, 30.000],
+  ["M9", 54.485, 50.000],
+  ["M9", 54.485, 70.000],
+  ["M9", 54.485, 90.000],
+  ["M9", 54.485, 110.000],
+  ["M9", 54.485, 130.000],
+  ["M9", 54.485, 150.000],
+  ["M9", 54.485, 170.000],
+  ["M9", 54.485, 190.000],
+  ["M9", 54.485, 210.000],
+  ["M9", 54.485, 230.000],
+  ["M9", 54.485, 250.000],
+  ["M9", 78.485, 10.000],
+  ["M9", 78.485, 30.000],
+  ["M9", 78.485, 50.000],
+  ["M9", 78.485, 70.000],
+  ["M9", 78.485, 90.000],
+  ["M9", 78.485, 110.000],
+  ["M9", 78.485, 130.000],
+  ["M9", 78.485, 150.000],
+  ["M9", 78.485, 170.000],
+  ["M9", 78.485, 190.000],
+  ["M9", 78.485, 210.000],
+  ["M9", 78.485, 230.000],
+  ["M9", 78.485, 250.000],
+  ["M9", 102.485, 10.000],
+  ["M9", 102.485, 30.000],
+  ["M9", 102.485, 50.000],
+  ["M9", 102.485, 70.000],
+  ["M9", 102.485, 90.000],
+  ["M9", 102.485, 110.000],
+  ["M9", 102.485, 130.000],
+  ["M9", 102.485, 150.000],
+  ["M9", 126.485, 10.000],
+  ["M9", 126.485, 30.000],
+  ["M9", 126.485, 50.000],
+  ["M9", 126.485, 70.000],
+  ["M9", 126.485, 90.000],
+  ["M9", 126.485, 110.000],
+  ["M9", 126.485, 130.000],
+  ["M9", 126.485, 150.000],
+  ["M9", 150.485, 10.000],
+  ["M9", 150.485, 30.000],
+  ["M9", 150.485, 50.000],
+  ["M9", 150.485, 70.000],
+  ["M9", 150.485, 90.000],
+  ["M9", 150.485, 110.000],
+  ["M9", 150.485, 130.000],
+  ["M9", 150.485, 150.000],
+  ["M9", 174.485, 10.000],
+  ["M9", 174.485, 30.000],
+  ["M9", 174.485, 50.000],
+  ["M9", 174.485, 70.000],
+  ["M9", 174.485, 90.000],
+  ["M9", 174.485, 110.000],
+  ["M9", 174.485, 130.000],
+  ["M9", 174.485, 150.000],
+  ["M9", 174.485, 170.000],
+  ["M9", 174.485, 190.000],
+  ["M9", 174.485, 210.000],
+  ["M9", 174.485, 230.000],
+  ["M9", 174.485, 250.000],
+  ["M9", 198.485, 10.000],
+  ["M9", 198.485, 30.000],
+  ["M9", 198.485, 50.000],
+  ["M9", 198.485, 70.000],
+  ["M9", 198.485, 90.000],
+  ["M9", 198.485, 110.000],
+  ["M9", 198.485, 130.000],
+  ["M9", 198.485, 150.000],
+  ["M9", 198.485, 170.000],
+  ["M9", 198.485, 190.000],
+  ["M9", 198.485, 210.000],
+  ["M9", 198.485, 230.000],
+  ["M9", 198.485, 250.000],
+  ["M9", 222.485, 10.000],
+  ["M9", 222.485, 30.000],
+  ["M9", 222.485, 50.000],
+  ["M9", 222.485, 70.000],
+  ["M9", 222.485, 90.000],
+  ["M9", 222.485, 110.000],
+  ["M9", 222.485, 130.000],
+  ["M9", 222.485, 150.000],
+  ["M9", 222.485, 170.000],
+  ["M9", 222.485, 190.000],
+  ["M9", 222.485, 210.000],
+  ["M9", 222.485, 230.000],
+  ["M9", 222.485, 250.000],
+  ["M9", 246.485, 10.000],
+  ["M9", 246.485, 30.000],
+  ["M9", 246.485, 50.000],
+  ["M9", 246.485, 70.000],
+  ["M9", 246.485, 90.000],
+  ["M9", 246.485, 110.000],
+  ["M9", 246.485, 130.000],
+  ["M9", 246.485, 150.000],
+  ["M9", 246.485, 170.000],
+  ["M9", 246.485, 190.000],
+  ["M9", 246.485, 210.000],
+  ["M9", 246.485, 230.000],
+  ["M9", 246.485, 250.000],
   ["M7", 113.085, 186.573],
   ["M7", 149.085, 186.573],
   ["M7", 103.485, 203.373],
@@ -253,160 +240,130 @@ sources.VDD = [
   ["M7", 139.485, 236.973],
 ]
 sources.VSS = [
-  ["M9", 9.785, 10.000],
-  ["M9", 9.785, 30.000],
-  ["M9", 9.785, 50.000],
-  ["M9", 9.785, 70.000],
-  ["M9", 9.785, 90.000],
-  ["M9", 9.785, 110.000],
-  ["M9", 9.785, 130.000],
-  ["M9", 9.785, 150.000],
-  ["M9", 9.785, 170.000],
-  ["M9", 9.785, 190.000],
-  ["M9", 9.785, 210.000],
-  ["M9", 9.785, 230.000],
-  ["M9", 9.785, 250.000],
-  ["M9", 29.785, 10.000],
-  ["M9", 29.785, 30.000],
-  ["M9", 29.785, 50.000],
-  ["M9", 29.785, 70.000],
-  ["M9", 29.785, 90.000],
-  ["M9", 29.785, 110.000],
-  ["M9", 29.785, 130.000],
-  ["M9", 29.785, 150.000],
-  ["M9", 29.785, 170.000],
-  ["M9", 29.785, 190.000],
-  ["M9", 29.785, 210.000],
-  ["M9", 29.785, 230.000],
-  ["M9", 29.785, 250.000],
-  ["M9", 49.785, 10.000],
-  ["M9", 49.785, 30.000],
-  ["M9", 49.785, 50.000],
-  ["M9", 49.785, 70.000],
-  ["M9", 49.785, 90.000],
-  ["M9", 49.785, 110.000],
-  ["M9", 49.785, 130.000],
-  ["M9", 49.785, 150.000],
-  ["M9", 49.785, 170.000],
-  ["M9", 49.785, 190.000],
-  ["M9", 49.785, 210.000],
-  ["M9", 49.785, 230.000],
-  ["M9", 49.785, 250.000],
-  ["M9", 69.785, 10.000],
-  ["M9", 69.785, 30.000],
-  ["M9", 69.785, 50.000],
-  ["M9", 69.785, 70.000],
-  ["M9", 69.785, 90.000],
-  ["M9", 69.785, 110.000],
-  ["M9", 69.785, 130.000],
-  ["M9", 69.785, 150.000],
-  ["M9", 69.785, 170.000],
-  ["M9", 69.785, 190.000],
-  ["M9", 69.785, 210.000],
-  ["M9", 69.785, 230.000],
-  ["M9", 69.785, 250.000],
-  ["M9", 89.785, 10.000],
-  ["M9", 89.785, 30.000],
-  ["M9", 89.785, 50.000],
-  ["M9", 89.785, 70.000],
-  ["M9", 89.785, 90.000],
-  ["M9", 89.785, 110.000],
-  ["M9", 89.785, 130.000],
-  ["M9", 89.785, 150.000],
-  ["M9", 89.785, 170.000],
-  ["M9", 89.785, 190.000],
-  ["M9", 89.785, 210.000],
-  ["M9", 89.785, 230.000],
-  ["M9", 89.785, 250.000],
-  ["M9", 109.785, 10.000],
-  ["M9", 109.785, 30.000],
-  ["M9", 109.785, 50.000],
-  ["M9", 109.785, 70.000],
-  ["M9", 109.785, 90.000],
-  ["M9", 109.785, 110.000],
-  ["M9", 109.785, 130.000],
-  ["M9", 109.785, 150.000],
-  ["M9", 129.785, 10.000],
-  ["M9", 129.785, 30.000],
-  ["M9", 129.785, 50.000],
-  ["M9", 129.785, 70.000],
-  ["M9", 129.785, 90.000],
-  ["M9", 129.785, 110.000],
-  ["M9", 129.785, 130.000],
-  ["M9", 129.785, 150.000],
-  ["M9", 149.785, 10.000],
-  ["M9", 149.785, 30.000],
-  ["M9", 149.785, 50.000],
-  ["M9", 149.785, 70.000],
-  ["M9", 149.785, 90.000],
-  ["M9", 149.785, 110.000],
-  ["M9", 149.785, 130.000],
-  ["M9", 149.785, 150.000],
-  ["M9", 169.785, 10.000],
-  ["M9", 169.785, 30.000],
-  ["M9", 169.785, 50.000],
-  ["M9", 169.785, 70.000],
-  ["M9", 169.785, 90.000],
-  ["M9", 169.785, 110.000],
-  ["M9", 169.785, 130.000],
-  ["M9", 169.785, 150.000],
-  ["M9", 169.785, 170.000],
-  ["M9", 169.785, 190.000],
-  ["M9", 169.785, 210.000],
-  ["M9", 169.785, 230.000],
-  ["M9", 169.785, 250.000],
-  ["M9", 189.785, 10.000],
-  ["M9", 189.785, 30.000],
-  ["M9", 189.785, 50.000],
-  ["M9", 189.785, 70.000],
-  ["M9", 189.785, 90.000],
-  ["M9", 189.785, 110.000],
-  ["M9", 189.785, 130.000],
-  ["M9", 189.785, 150.000],
-  ["M9", 189.785, 170.000],
-  ["M9", 189.785, 190.000],
-  ["M9", 189.785, 210.000],
-  ["M9", 189.785, 230.000],
-  ["M9", 189.785, 250.000],
-  ["M9", 209.785, 10.000],
-  ["M9", 209.785, 30.000],
-  ["M9", 209.785, 50.000],
-  ["M9", 209.785, 70.000],
-  ["M9", 209.785, 90.000],
-  ["M9", 209.785, 110.000],
-  ["M9", 209.785, 130.000],
-  ["M9", 209.785, 150.000],
-  ["M9", 209.785, 170.000],
-  ["M9", 209.785, 190.000],
-  ["M9", 209.785, 210.000],
-  ["M9", 209.785, 230.000],
-  ["M9", 209.785, 250.000],
-  ["M9", 229.785, 10.000],
-  ["M9", 229.785, 30.000],
-  ["M9", 229.785, 50.000],
-  ["M9", 229.785, 70.000],
-  ["M9", 229.785, 90.000],
-  ["M9", 229.785, 110.000],
-  ["M9", 229.785, 130.000],
-  ["M9", 229.785, 150.000],
-  ["M9", 229.785, 170.000],
-  ["M9", 229.785, 190.000],
-  ["M9", 229.785, 210.000],
-  ["M9", 229.785, 230.000],
-  ["M9", 229.785, 250.000],
-  ["M9", 249.785, 10.000],
-  ["M9", 249.785, 30.000],
-  ["M9", 249.785, 50.000],
-  ["M9", 249.785, 70.000],
-  ["M9", 249.785, 90.000],
-  ["M9", 249.785, 110.000],
-  ["M9", 249.785, 130.000],
-  ["M9", 249.785, 150.000],
-  ["M9", 249.785, 170.000],
-  ["M9", 249.785, 190.000],
-  ["M9", 249.785, 210.000],
-  ["M9", 249.785, 230.000],
-  ["M9", 249.785, 250.000],
+  ["M9", 3.685, 10.000],
+  ["M9", 3.685, 30.000],
+  ["M9", 3.685, 50.000],
+  ["M9", 3.685, 70.000],
+  ["M9", 3.685, 90.000],
+  ["M9", 3.685, 110.000],
+  ["M9", 3.685, 130.000],
+  ["M9", 3.685, 150.000],
+  ["M9", 3.685, 170.000],
+  ["M9", 3.685, 190.000],
+  ["M9", 3.685, 210.000],
+  ["M9", 3.685, 230.000],
+  ["M9", 3.685, 250.000],
+  ["M9", 27.685, 10.000],
+  ["M9", 27.685, 30.000],
+  ["M9", 27.685, 50.000],
+  ["M9", 27.685, 70.000],
+  ["M9", 27.685, 90.000],
+  ["M9", 27.685, 110.000],
+  ["M9", 27.685, 130.000],
+  ["M9", 27.685, 150.000],
+  ["M9", 27.685, 170.000],
+  ["M9", 27.685, 190.000],
+  ["M9", 27.685, 210.000],
+  ["M9", 27.685, 230.000],
+  ["M9", 27.685, 250.000],
+  ["M9", 51.685, 10.000],
+  ["M9", 51.685, 30.000],
+  ["M9", 51.685, 50.000],
+  ["M9", 51.685, 70.000],
+  ["M9", 51.685, 90.000],
+  ["M9", 51.685, 110.000],
+  ["M9", 51.685, 130.000],
+  ["M9", 51.685, 150.000],
+  ["M9", 51.685, 170.000],
+  ["M9", 51.685, 190.000],
+  ["M9", 51.685, 210.000],
+  ["M9", 51.685, 230.000],
+  ["M9", 51.685, 250.000],
+  ["M9", 75.685, 10.000],
+  ["M9", 75.685, 30.000],
+  ["M9", 75.685, 50.000],
+  ["M9", 75.685, 70.000],
+  ["M9", 75.685, 90.000],
+  ["M9", 75.685, 110.000],
+  ["M9", 75.685, 130.000],
+  ["M9", 75.685, 150.000],
+  ["M9", 75.685, 170.000],
+  ["M9", 75.685, 190.000],
+  ["M9", 75.685, 210.000],
+  ["M9", 75.685, 230.000],
+  ["M9", 75.685, 250.000],
+  ["M9", 99.315, 190.000],
+  ["M9", 99.315, 210.000],
+  ["M9", 99.315, 230.000],
+  ["M9", 99.315, 250.000],
+  ["M9", 123.685, 10.000],
+  ["M9", 123.685, 30.000],
+  ["M9", 123.685, 50.000],
+  ["M9", 123.685, 70.000],
+  ["M9", 123.685, 90.000],
+  ["M9", 123.685, 110.000],
+  ["M9", 123.685, 130.000],
+  ["M9", 123.685, 150.000],
+  ["M9", 147.685, 10.000],
+  ["M9", 147.685, 30.000],
+  ["M9", 147.685, 50.000],
+  ["M9", 147.685, 70.000],
+  ["M9", 147.685, 90.000],
+  ["M9", 147.685, 110.000],
+  ["M9", 147.685, 130.000],
+  ["M9", 147.685, 150.000],
+  ["M9", 171.685, 10.000],
+  ["M9", 171.685, 30.000],
+  ["M9", 171.685, 50.000],
+  ["M9", 171.685, 70.000],
+  ["M9", 171.685, 90.000],
+  ["M9", 171.685, 110.000],
+  ["M9", 171.685, 130.000],
+  ["M9", 171.685, 150.000],
+  ["M9", 171.685, 170.000],
+  ["M9", 171.685, 190.000],
+  ["M9", 171.685, 210.000],
+  ["M9", 171.685, 230.000],
+  ["M9", 171.685, 250.000],
+  ["M9", 195.685, 10.000],
+  ["M9", 195.685, 30.000],
+  ["M9", 195.685, 50.000],
+  ["M9", 195.685, 70.000],
+  ["M9", 195.685, 90.000],
+  ["M9", 195.685, 110.000],
+  ["M9", 195.685, 130.000],
+  ["M9", 195.685, 150.000],
+  ["M9", 195.685, 170.000],
+  ["M9", 195.685, 190.000],
+  ["M9", 195.685, 210.000],
+  ["M9", 195.685, 230.000],
+  ["M9", 195.685, 250.000],
+  ["M9", 219.685, 10.000],
+  ["M9", 219.685, 30.000],
+  ["M9", 219.685, 50.000],
+  ["M9", 219.685, 70.000],
+  ["M9", 219.685, 90.000],
+  ["M9", 219.685, 110.000],
+  ["M9", 219.685, 130.000],
+  ["M9", 219.685, 150.000],
+  ["M9", 219.685, 170.000],
+  ["M9", 219.685, 190.000],
+  ["M9", 219.685, 210.000],
+  ["M9", 219.685, 230.000],
+  ["M9", 219.685, 250.000],
+  ["M9", 243.685, 10.000],
+  ["M9", 243.685, 30.000],
+  ["M9", 243.685, 50.000],
+  ["M9", 243.685, 70.000],
+  ["M9", 243.685, 90.000],
+  ["M9", 243.685, 110.000],
+  ["M9", 243.685, 130.000],
+  ["M9", 243.685, 150.000],
+  ["M9", 243.685, 170.000],
+  ["M9", 243.685, 190.000],
+  ["M9", 243.685, 210.000],
+  ["M9", 243.685, 230.000],
+  ["M9", 243.685, 250.000],
   ["M7", 122.685, 186.573],
   ["M7", 139.485, 186.573],
   ["M7", 113.085, 203.373],
