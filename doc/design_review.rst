@@ -279,3 +279,38 @@ were changed and reviewed again from the requirements and the changed plan.
      - The cluster pins are 0.6 um long, so that M7 meets them inside the
        die.
      - the top's routing check
+   * - R22
+     - Sign-off's drop analysis draws each partition's current from the
+       middle of each of its M6 supply pins. The tile's M7 pairs crossed
+       those pins 8 to 10 um away, so the pins' own metal carried about 37
+       of the 47.6 mV read over ``u_port_w`` in release 1.1.
+     - blocks sign-off
+     - An M7 spine over each ``xp_port``'s centre line, a VDD strap right
+       over the pins' middle between two VSS straps, in place of the tile
+       pair nearest it so that the cluster buses' pins keep their tracks.
+     - the top's IR run: ``xp_port`` centres at 9.6 to 13.1 mV (record
+       "The tile's fourth grid")
+   * - R23
+     - The north strip had no M6 pair and no M7 between the pairs at
+       ``xp_vport``'s ends, the rows south of the north partitions stood
+       9.5 um from an M6 pair, and the local port's and controls' pins kept
+       the via stacks off the south arm's two outer rails: 25 to 50 mV in
+       those rows.
+     - blocks sign-off
+     - An M6 pair across the strip, joined to the M8 mesh by short M7
+       feeds on terminal columns (which the north link's columns keep
+       clear of, and the north pins too); an M6 pair under the north
+       partitions; no cells in the south arm's two outer rows; and an M8
+       and M9 mesh of 1.8 um straps at 6 um.
+     - the top's IR run, routing check and setup at sign-off
+   * - R24
+     - The analysis draws all of ``xp_vport``'s current from the bond
+       window's centre line, and the window's straps, held to 0.64 um by
+       the openings over the terminals, carry it there: 18.0 mV (2.57%)
+       on VDD and 17.0 mV (2.43%) on VSS, unchanged by the mesh around the
+       window.
+     - blocks sign-off (open)
+     - Not fixed. A sheet of one rail per layer over the window breaks the
+       wide-metal spacing at its openings. Listed in the pending rows with
+       its cause.
+     - the top's IR run

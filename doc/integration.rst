@@ -6,20 +6,22 @@ connects it to its neighbours, the local device, the core cluster and the
 partner die. The die places the tile 48 times. The behaviour is in
 :doc:`plan` and every port and register in :doc:`interface`.
 
-Every figure in these notes is of release 1.1, the layouts built by
-commit ``78eaf1f`` on 2026-12-22, and comes from their sign-off runs,
+The outline, pins, bond terminals, power grid and open limits are of the
+layouts built by commit ``d323613`` on 2026-12-23, whose power grid differs
+from release 1.1's and whose north and south link pins stand off the north
+strip's supply feeds; their figures come from that build's sign-off runs,
 ``make own-checks``, ``make handoff`` and ``make tile-model-check``. Pin and
-strap positions are read from the routed tile's final DEF, and port budgets
-from the constraint files of that commit. The outline, pins, bond terminals
-and power grid are the same as in release 1.0 (commit ``a780193``), since
-the rebudget changed neither the floorplan nor the grid. The design is not signed off. What that leaves open for the
-die is listed under `Open limits`_.
+strap positions are read from the routed tile's final DEF. Port budgets are
+from the constraint files, unchanged since release 1.1. The measured clock
+insertion is of release 1.1 (commit ``78eaf1f``) and was not measured again
+on the new grid. The design is not signed off. What that leaves open for
+the die is listed under `Open limits`_.
 
 Outline
 -------
 
 The tile is a 262.17 um square block, with the origin of its LEF abstract
-in the south-west corner (final DEF of commit ``78eaf1f``).
+in the south-west corner (final DEF of commit ``d323613``).
 
 ==============  ==============  ======================================  ===========
 instance        master          placed at (um)                          orientation
@@ -48,12 +50,12 @@ a group's first pin to the centre of its last.
 edge    layer   ports                                        span (um)
 ======  ======  ===========================================  ==================
 north   M7      ``clu_rdata_in``, ``clu_req_out``            2.064 to 78.800
-north   M7      ``n_*``                                      103.888 to 158.288
+north   M7      ``n_*``                                      104.016 to 158.160
 south   M7      ``clu_rdata_out``, ``clu_req_in``            2.064 to 78.800
 south   M3, M5  ``loc_rx_*``                                 82.908 to 96.525
 south   M3      ``scan_out``, ``scan_in``, ``scan_mode``,    97.749 to 102.573
                 ``scan_en``, ``rst_n``, ``clk``
-south   M7      ``s_*``                                      103.888 to 158.288
+south   M7      ``s_*``                                      104.016 to 158.160
 south   M3, M5  ``loc_tx_*``                                 165.609 to 179.217
 east    M4, M6  ``e_*``                                      90.064 to 165.584
 west    M4, M6  ``w_*``                                      90.064 to 165.584
@@ -76,7 +78,9 @@ pins reach 0.6 um. The bond terminals are 0.416 um squares.
 * Within a link the two directions alternate bit by bit. Along the north
   and south edges a link runs from west to east as ``credit[3]`` to
   ``credit[0]``, ``valid``, ``vc[1]``, ``vc[0]`` and ``flit[319]`` down to
-  ``flit[0]``, on every M7 track of its span. Along the east and west edges
+  ``flit[0]``, on the M7 tracks of its span but those within 0.472 um of
+  the north strip's ten supply feeds (see `Power grid`_), which the south
+  link's pins leave free too. Along the east and west edges
   it runs from south to north as ``flit[0]`` up to ``flit[319]``,
   ``vc[0]``, ``vc[1]``, ``valid`` and ``credit[0]`` to ``credit[3]``, on
   every other track of M4 and M6.
@@ -139,40 +143,55 @@ that take the partitions' M6 straps up, a mesh of M8 (horizontal) and M9
 Mesh
 ~~~~
 
-Each layer of the mesh has a VSS and VDD pair every 20 um, 1.6 um wide and
-1.0 um apart, with 13 straps per rail (``k`` = 0 to 12 below). One pair is
-centred on each of the bond window's centre lines (x = 131.085 um and
-y = 211.773 um). The positions therefore repeat with the tile, not with a
-die-wide 20 um grid, because 262.17 um is no multiple of 20 um.
+This is the grid of commit ``d323613`` (record "The tile's fourth grid").
+Each layer of the mesh has a VSS and VDD pair every 6 um, 1.8 um wide and
+1.0 um apart. One pair is centred on each of the bond window's centre
+lines (x = 131.085 um and y = 211.773 um), so the positions repeat with
+the tile, not with a die-wide grid.
 
 ======  ====  ==========  ===================  ===========================
 layer   rail  width (um)  centre lines (um)    extent in the routed tile
 ======  ====  ==========  ===================  ===========================
-M8      VSS   1.6         y = 10.473 + 20k     x = 0 to 262.170
-M8      VDD   1.6         y = 13.073 + 20k     x = 0 to 262.170
-M9      VSS   1.6         x = 9.785 + 20k      y = 9.673 to 251.273
-M9      VDD   1.6         x = 12.385 + 20k     y = 12.273 to 253.873
+M8      VSS   1.8         y = 0.373 + 6k       x = 0 to 262.170
+M8      VDD   1.8         y = 3.173 + 6k       x = 0 to 262.170
+M9      VSS   1.8         x = 3.685 + 6k       y = 5.473 to 259.273
+M9      VDD   1.8         x = 6.485 + 6k       y = 2.273 to 262.073
 ======  ====  ==========  ===================  ===========================
 
-* Every M8 strap reaches the east and west edges, so abutting tiles join
-  east to west. The three pairs that cross the window (y = 190.473 to
-  233.073 um) are cut over it, VSS from x = 85.120 to 175.306 um and VDD
-  from 86.864 to 177.050 um, and the window grid takes their place.
+* Every M8 strap outside the window's band reaches the east and west
+  edges, so abutting tiles join east to west. The straps that cross the
+  window's band are cut over it (from x = 87.585 um for VSS and 86.864 um
+  for VDD on the west side, likewise on the east), and the window grid
+  takes their place.
 * The M9 straps end on the outermost M8 strap of their rail and do not
   reach the north or south edge. The die connects to them from above. The
-  three pairs under the window (x = 109.785 to 152.385 um) end at
-  y = 151.273 um (VSS) and 153.873 um (VDD), south of ``u_vport``.
+  straps over the window's band end south of ``u_vport`` (y = 168.273 um
+  for VSS, 166.073 um for VDD) and start again north of the window.
 * M7 straps of 0.544 um stand in pairs 1.2 um apart at 18.146 um pitch,
   VSS at x = 12.264 + 18.146k um and VDD 1.744 um east of it. The pitch is
   stretched so that a pair stands 1.2 um inside each end of ``u_vport``.
   In the middle third M7 is kept for the north link from the south edge
-  of ``u_vport`` northward, so the pairs there end at y = 154.4 um.
-  ``u_vport`` is reached by the pairs at its ends (VSS at x = 84.848 and
+  of ``u_vport`` northward, so the pairs there end at y = 164.9 um.
+* Over the centre line of each ``xp_port`` (x = 40.446 and 221.688 um) a
+  spine takes the place of the tile pair nearest it: a VDD strap on the
+  centre line between two VSS straps 0.744 um from it, over the whole
+  height of the tile. Sign-off's drop analysis draws a partition's
+  current from the middle of each of its M6 pins, which the spine's VDD
+  strap crosses directly.
+* ``u_vport`` is reached by the pairs at its ends (VSS at x = 84.848 and
   175.578 um), by one more pair in the channel west of it (VDD at
   x = 81.808 um, VSS at 82.448 um, from y = 164.6 um north) and by the
   window grid.
 * Over the arms the tile's rows have M1 and M2 rails of 0.018 um and pairs
-  of M5 (0.12 um) and M6 (0.288 um) straps at 10.8 um pitch.
+  of M5 (0.12 um) and M6 (0.288 um) straps at 10.8 um pitch. One more M6
+  pair runs under the north partitions (VSS at y = 173.322 um) and one
+  across the north strip (VSS at y = 259.062 um, VDD at 259.446 um). Ten
+  M7 feeds of 0.544 um on terminal columns join the strip's pair to the M8
+  mesh (VDD at x = 101.085 + 14.4k um, VSS 2.4 um east of each), and the
+  north pins keep 0.472 um clear of them.
+* The south arm's two outer rows hold no cells: the local port's and the
+  controls' pins keep the via stacks off their rails there. Hard placement
+  blockages cover them between the taps.
 
 Bond window
 ~~~~~~~~~~~
@@ -188,17 +207,18 @@ the M6 straps of ``xp_vport``.
 ======  ====  ==========  ===================  ===========================
 layer   rail  width (um)  centre lines (um)    extent in the routed tile
 ======  ====  ==========  ===================  ===========================
-M9      VSS   0.64        x = 99.315 + 2.4k    y = 169.673 to 251.273
-M9      VDD   0.64        x = 100.455 + 2.4k   y = 172.273 to 253.873
-M8      VSS   0.64        y = 180.003 + 2.4k   x = 88.985 to 170.585
-M8      VDD   0.64        y = 181.143 + 2.4k   x = 91.585 to 173.185
+M9      VSS   0.64        x = 99.315 + 2.4k    y = 173.473 to 253.273
+M9      VDD   0.64        x = 100.455 + 2.4k   y = 170.273 to 250.073
+M8      VSS   0.64        y = 180.003 + 2.4k   x = 92.785 to 172.585
+M8      VDD   0.64        y = 181.143 + 2.4k   x = 89.585 to 169.385
 M7      VDD   0.032       x = 99.088 + 2.4k    y = 180.621 to 243.831
 M7      VSS   0.032       x = 100.688 + 2.4k   y = 179.715 to 242.925
 ======  ====  ==========  ===================  ===========================
 
-* The window's M8 straps run out to the tile's nearest M9 pair on each
-  side (x = 89.785 and 169.785 um for VSS), and its M9 straps to the
-  nearest M8 pair below and above (y = 170.473 and 250.473 um for VSS).
+* The window's M8 straps run out to the tile's nearest M9 strap of their
+  rail on each side, and its M9 straps to the nearest M8 strap of their
+  rail below and above; together they span x = 89.585 to 172.585 um and
+  y = 170.273 to 253.273 um.
 * Between two pairs an opening 0.62 um wide stays over each terminal row
   and column. Over every signal terminal no supply shape on M8 or M9,
   vias included, enters a 0.576 um square (the terminal and 0.08 um on
@@ -210,28 +230,29 @@ M7      VSS   0.032       x = 100.688 + 2.4k   y = 179.715 to 242.925
 Via stacks
 ~~~~~~~~~~
 
-The routed tile has these supply vias on each rail.
+The grid stage counts these supply vias on each rail (report
+``tile_pdn.txt`` of the build of commit ``d323613``), as vias and their
+cuts, by the lower layer and by whether the via lies in the bond window.
 
-==========  ===========================================  =============  ==================
-layers      where                                        cuts per via   vias per rail
-==========  ===========================================  =============  ==================
-M6 to M7    tile M7 straps on M6 straps and M6 pins      6              496 VDD, 498 VSS
-M6 to M7    window M7 tracks on ``xp_vport``'s M6        3              729
-M7 to M8    tile M7 straps under M8 straps               147            167
-M7 to M8    window M7 tracks under the window's M8       8              729
-M7 to M8    supply terminals on their M8 patches         25             12 VDD, 10 VSS
-M8 to M9    mesh crossings                               196            148
-M8 to M9    window straps on mesh straps                 70 or 84       108
-M8 to M9    window crossings                             30             729
-==========  ===========================================  =============  ==================
+==========  ======================================  ===================  ===================
+layers      where                                   VDD vias (cuts)      VSS vias (cuts)
+==========  ======================================  ===================  ===================
+M6 to M7    window: tracks on ``xp_vport``'s M6     729 (2,187)          729 (2,187)
+M6 to M7    tile: straps, spines and strip feeds    510 (3,060)          597 (3,582)
+M7 to M8    window: tracks and supply terminals     741 (6,132)          739 (6,082)
+M7 to M8    tile                                    574 (91,973)         645 (103,845)
+M8 to M9    window                                  729 (21,870)         729 (21,870)
+M8 to M9    tile                                    1,808 (441,248)      1,753 (427,168)
+==========  ======================================  ===================  ===================
 
 * Over the window a rail has a via at every crossing of its M9 and M8
   straps, of its M8 straps and M7 tracks, and of its M7 tracks and
   ``xp_vport``'s M6 straps, 27 x 27 of each.
-* Each ``xp_port`` is joined by 64 VDD and 64 VSS vias on 4 M7 straps per
-  rail, and ``u_vport`` by 803 VDD and 805 VSS vias on 29 M7 straps per
-  rail (its two end straps and the 27 window tracks). Every M7 strap has a
-  via on each partition pin of its rail that it crosses.
+* Each ``xp_port`` is joined by 64 VDD vias on 4 M7 straps and 80 VSS vias
+  on 5 (the spine gives VSS one strap more), and ``u_vport`` by 803 VDD and
+  805 VSS vias on 29 M7 straps per rail (its two end straps and the 27
+  window tracks). Every M7 strap has a via on each partition pin of its
+  rail that it crosses; the grid stage checks this and fails otherwise.
 
 Feeds and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -240,12 +261,12 @@ The static drop limit is 2.5% per rail, shared as 1.0% inside each
 partition and 1.5% in the tile. The tile's IR figures assume ideal supplies
 at these feed points:
 
-* One point per rail every 20 um in both directions on the 1.6 um M9
-  straps, at y = 10 + 20k um, which gives 141 points on VDD and 154 on VSS.
+* One point per rail every 20 um in both directions on the 1.8 um M9
+  straps, at y = 10 + 20k um, which gives 128 points on VDD and 124 on VSS.
   The window's own M9 straps carry none.
 * The 22 supply terminals, 12 on VDD and 10 on VSS (see `Bond terminals`_).
 
-That is 153 feed points on VDD and 164 on VSS. They are listed in the
+That is 140 feed points on VDD and 134 on VSS. They are listed in the
 ``[power]`` section of the tile's sign-off configuration, which
 ``scripts/power_sources.py`` writes from the tile's grid DEF. The die's
 supply bond pads must be at least that dense on every tile. The drop with
@@ -401,7 +422,7 @@ Views
 and collects them into ``build/handoff/LEVEL/``. It fails if a view is
 missing or stale. ``make handoff-check`` checks those folders again without
 building anything. Both passed on all three levels for commit
-``78eaf1f``, so
+``d323613``, so
 the tile now comes with its own abstract, timing views and parasitics, as
 the partitions do.
 
@@ -456,12 +477,16 @@ file                   contents
 Open limits
 -----------
 
-Figures of commit ``78eaf1f`` (2026-12-22, ``make signoff`` of release 1.1).
+Figures of commit ``d323613`` (2026-12-23, whole sign-off runs of every
+level in the working build).
 
-* The tile's static drop is 6.79% on VDD (over ``u_port_w``) and 7.12% on
-  VSS (in the north strip) against its 1.5% share, with the feed points given under
-  `Power grid`_. The partitions' own drops are 0.69% and 0.53%. See the run
-  record of 2026-12-22 on the tile's denser grid.
+* The tile's static drop is 2.57% on VDD and 2.43% on VSS, both at
+  ``u_vport``'s centre, against its 1.5% share, with the feed points given
+  under `Power grid`_ (6.79% and 7.12% in release 1.1). Sign-off's analysis
+  draws all of ``xp_vport``'s current from the bond window's centre line,
+  which the window's straps reach only across the terminal openings. The
+  partitions' own drops are 0.69% and 0.53%. See the run record "The
+  tile's fourth grid".
 * The 654 bond ports fail the sign-off command's port buffer item, which
   counts a hardened block's pin as logic. ``make check-bond`` stands in
   for it.
@@ -471,8 +496,8 @@ Figures of commit ``78eaf1f`` (2026-12-22, ``make signoff`` of release 1.1).
 * The register file macro has one typical view (25 C, 0.7 V), which every
   corner uses. The budgets give it 10% of derate.
 * The tile's timing views agree with flat timing at its ports within
-  3.7 ps (``clu_req_in`` setup at SS), except at ``rst_n`` (238.4 ps) and
-  ``presetn`` (71.7 ps), whose bounds from the pin (see `Clocks and
+  3.2 ps (``clu_req_in`` setup at SS), except at ``rst_n`` (243.3 ps) and
+  ``presetn`` (73.3 ps), whose bounds from the pin (see `Clocks and
   resets`_) the views cannot carry (``make tile-model-check``).
 * The views leave out path exceptions with ``-through`` or ``-to`` points.
 * The abstracts carry no antenna data.

@@ -639,8 +639,18 @@ Every level has VDD and VSS. The partitions end their grids in M6 straps,
 which are their supply pins, and each partition is signed off on its own
 drop with ideal supplies at those pins. The top carries M1 and M2 rails,
 M5 and M6 straps over the arms, M7 strap pairs that take the partitions'
-M6 straps up, and an M8 and M9 mesh of 1.6 um straps at a 20 um pitch per
-rail.
+M6 straps up, and an M8 and M9 mesh of 1.8 um straps at a 6 um pitch per
+rail (1.6 um at 20 um up to release 1.1). Since commit ``d323613``:
+
+* an M7 spine over each ``xp_port``'s centre line, a VDD strap over the
+  middle of its M6 pins between two VSS straps, in place of the M7 pair
+  nearest it, since sign-off's drop analysis draws a partition's current
+  from the middle of each of its supply pins;
+* an M6 pair under the north partitions and one across the north strip,
+  which short M7 feeds on terminal columns join to the M8 mesh, with the
+  north pins kept clear of the feeds;
+* no cells in the south arm's two outer rows, whose rails the edge pins
+  keep from the via stacks.
 
 Bond window
 ~~~~~~~~~~~
@@ -663,8 +673,8 @@ integration and is not drawn, so no bond net rises above M7.
 * The M7 pairs of the mesh that land on the ends of ``xp_vport`` are
   placed from its outline with a margin of 1.2 um, so that both straps of
   each pair lie on the partition's M6 pins. Each partition must reach the
-  top through as many vias on VDD as on VSS, which the power grid stage
-  checks.
+  top through as many M7 straps on VDD as on VSS (the spine's extra VSS
+  strap aside), which the power grid stage checks.
 
 Feed points
 ~~~~~~~~~~~

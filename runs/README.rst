@@ -207,3 +207,7 @@ Records
 * ``2026-12-22-release.rst``: release 1.0, ``make signoff`` from a clean clone and every level's ``--release`` run.
 * ``2026-12-22-rebudget.rst``: the rebudget from the clean flat run, the tile's rebuilds that closed flat timing and
   the second flat run (reports in ``flat/``).
+* ``2026-12-23-tile-grid.rst``: the tile's fourth grid (M7 spines, a 6 um M8 and M9 mesh, north strip feeds), its
+  trials and what limits its static drop. The flat timing of its layout (commit d323613, ``make own-checks`` on
+  2026-12-23) is in ``flat/fourth_grid_func.rst``, ``fourth_grid_shift.rst`` and ``fourth_grid_clocks.rst``,
+  copied unchanged from the build's ``checks/flat`` folder.

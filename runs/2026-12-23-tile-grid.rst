@@ -1,0 +1,127 @@
+The tile's fourth grid
+======================
+
+Release 1.1 (layout of commit ``78eaf1f``) left the tile's static drop at
+6.79% on VDD (47.6 mV over ``u_port_w``) and 7.12% on VSS (49.8 mV in the
+north strip) against the top's 1.5% share. The scripts of the denser grid of
+2026-12-22 (record "The tile's denser grid, tried on the closed tile") were
+lost, so this attempt started
+again from the release tile and looked first for where the drop arises. The
+grid that came of it is in commit ``d323613``. It meets neither rail's share;
+it takes the worst drop from 6.79% and 7.12% to 2.57% and 2.43%, keeps the
+release's routing and timing, and leaves the drop where sign-off's analysis
+draws ``xp_vport``'s current.
+
+Where the drop arose
+--------------------
+
+Read from sign-off's IR outputs of release 1.1 (``ir/VDD.current.csv`` and
+``ir/VDD.voltage.csv`` of the clean ``make signoff`` run, binned by 20 um):
+
+* The analysis draws a partition's current from one node on each of its M6
+  supply pins, at the instance's centre line (x = 40.446 um for ``u_port_w``).
+  The tile's nearest M7 straps crossed those pins 8.3 and 9.9 um away, so
+  each 0.288 um pin carried about 6 mA over that length: about 37 of the
+  47.6 mV at ``u_port_w``.
+* The north strip (the rows from ``xp_vport``'s north edge, y = 258.618 um,
+  to the tile's edge) had no M6 pair and no M7 between the pairs at
+  ``xp_vport``'s ends, so its rails carried its 1.8 mW some 45 um to either
+  end: 44 to 50 mV.
+* The rows just south of ``u_port_n`` and ``u_port_e`` stood 9.5 um from the
+  nearest M6 pair: 22 to 27 mV.
+* The M8 and M9 mesh (1.6 um at 20 um) had its first pairs about 19 um from
+  the south and west edges, and the south arm's first two rails had no via
+  stack west of x = 110.7 um, because the local port's and controls' pins
+  on M3 and M5 stand where the stacks would: 25 to 35 mV along the south
+  edge.
+
+Method
+------
+
+Each idea was first judged on the release tile's routed database by a
+scratch estimate outside the project: the trial grid rebuilt on that
+database and OpenROAD's own static analysis (``analyze_power_grid``) with
+the instance powers of release 1.1's sign-off run. The estimate read the
+top's cells within 1 to 3 mV of sign-off, but not the partitions' centre
+nodes, so every candidate was then built through the whole tile flow in a
+build folder of its own (THREADS=4, about 8 minutes to the ECO) and judged by
+``signoff run signoff/xp_top.toml --only levels,power,ir,routing,slack``
+with the feed points regenerated from its grid. The partitions were those of
+release 1.1, byte for byte; a run without ``levels`` counts no partition
+power (the first trials' ``power_mw`` of about 50 mW), so only runs with it
+are compared for the partitions.
+
+Trials
+------
+
+All on 2026-12-23, each a whole tile build from the floorplan.
+
+A. Spines (a VSS, VDD, VSS trio of 0.544 um M7 straps over each
+   ``xp_port``'s centre line, VDD right over the pins' middle) beside the
+   tile's pairs, M8 and M9 of 1.8 um at 6 um, 14 strip feeds, and the M6
+   grid moved to put a pair 0.3 um under ``xp_vport``. Routed with 31
+   markers besides the bond terminals': 28 V6 cut spacing where a pdngen
+   run over the existing grid for M6 to M7 set a second via array beside
+   the tile's own, 2 M6 end-of-line markers under ``xp_vport``'s south edge
+   and 1 short at a cluster pin. After the ECO +8.2 ps. Without partition
+   power: 1.93% (VDD) and 3.77% (VSS), both on the south arm's outer rails.
+B. A with the strip feeds' vias copied from the tile grid's own, 10 feeds,
+   the M6 pair 0.6 um from the partitions' edges, and the south arm's two
+   outer rows kept free of cells. Routing passed after the ECO, setup
+   +11.6 ps, hold +1.2 ps at sign-off. Without partition power: VSS 3.51%
+   at (18.71, 90.18) um, since the M6 grid, now set from ``xp_vport``'s
+   edge, put the pair above ``u_port_w`` 0.036 um from its edge, where
+   pdngen dropped it.
+C. B with the M6 grid back on the release's offset, the extra pairs only
+   under the north partitions and across the strip, and each spine in
+   place of the tile pair nearest it (so that the cluster buses' pins keep
+   as many M7 tracks). This is commit ``d323613``. No router marker besides
+   the bond terminals' own (1,308); setup after the ECO +12.5 ps; at
+   sign-off setup +16.1 ps, hold +7.2 ps, routing passes. With partition
+   power (313.8 to 314.2 mW): **2.57% (18.0 mV) on VDD and 2.43% (17.0 mV)
+   on VSS, both at ``u_vport``'s centre**; ``xp_port`` centres 9.6 to
+   12.5 mV (VDD) and 10.1 to 13.1 mV (VSS); the tile's own cells at most
+   15.5 mV (VDD) and 16.9 mV (VSS), in the south arm's west corner.
+D. C with a second M5 set halfway between the first. Setup after the ECO
+   +13.2 ps, at sign-off +17.1 ps, hold +6.7 ps. With partition power the
+   same 2.57% and 2.43% at ``u_vport``; the tile's own cells at most
+   10.4 mV, the share met everywhere but at the partitions' centre nodes.
+   It left one M6 short and three M6 end-of-line markers among the north
+   link's nets at the strip's west end (x = 102.8 to 105.2 um), where the
+   first pair of strip feeds stands.
+E. D with the strip feeds half a step further east: the north pins moved
+   with them, global route lost 74 ps and routing left 830 markers besides
+   the bond terminals'. Not taken.
+F. D with a last step in the ECO that routes again every net named in a
+   router marker: the first check named 3 nets, their new routes 149, and
+   9 were left after three rounds. Not taken.
+
+C is taken: D's gain does not move the worst figure, and its markers do.
+
+What limits it
+--------------
+
+* ``u_vport`` (2.57% and 2.43%). The analysis draws all of ``xp_vport``'s
+  54.4 mW from the middle of its M6 pins, which all lie on the bond
+  window's centre line. The window's M8 and M9 straps are 0.64 um wide
+  between openings held by the terminals and their stacks, and they carry
+  that current from the window's edges and its 22 supply terminals to the
+  centre line. The window's edges are now joined to a mesh at 6 um, and the
+  figure did not move from release 1.1's 17.5 mV. The M6 pins themselves
+  carry about 1.8 mV of it (1.75 mA over 0.77 um from the nearest window
+  track). A sheet of one rail per layer over the window would conduct about
+  twice as well, but its openings break the wide-metal spacing (the
+  denser grid's trial A, 122 markers).
+* The ``xp_port`` centres (up to 1.87%). All of a partition's current
+  reaches its pins' middles through one VDD spine strap and two VSS spine
+  straps, which carry it between M8 crossings 6 um apart.
+* The tile's own cells: the second M5 set (D) meets the share, but its
+  strip markers must be cleared first.
+
+Not checked
+-----------
+
+The trials ran sign-off's power, drop, routing, slack and levels items
+only; commit ``d323613`` was then signed off whole (see the tile's sign-off
+excerpt and the release note). The scratch estimate is not kept in the
+project.
