@@ -186,6 +186,9 @@ styles = [
     ("M9 none", 0x606060, 0x606060, 0, 1),
     ("M9 VSS", 0x1c3f94, 0x1c3f94, 0, 1),
     ("M9 VDD", 0xb0201c, 0xb0201c, 0, 1),
+    # With the mesh at 6 um the straps cover the partitions and macros, so their outlines are drawn again on top.
+    ("partition frame", 0x000000, 0x000000, 1, 3),
+    ("macro frame", 0xf2b330, 0xf2b330, 5, 3),
     ("supply terminal", 0x1a9e3a, 0x1a9e3a, 0, 1),
     ("signal terminal", 0x101010, 0x101010, 0, 1),
     ("window", 0x7b2fa0, 0x7b2fa0, 1, 3),
@@ -206,6 +209,9 @@ draw("die", [die])
 for cell_name, _, outline in partitions:
     draw(partition_style[cell_name], [outline])
 draw("macro", macro_boxes)
+draw("macro frame", macro_boxes)
+for cell_name, _, outline in partitions:
+    draw("partition frame", [outline])
 draw("window area", [window])
 for kind in terminals:
     draw(f"{kind} terminal", terminals[kind])
