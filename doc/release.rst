@@ -1,6 +1,30 @@
 Releases
 ========
 
+After release 1.1: the fourth grid
+----------------------------------
+
+Commit ``d323613`` (2026-12-23) rebuilds the tile's power grid (run record
+"The tile's fourth grid"). It is no release: it was built in the working
+build, not by ``make signoff`` from a clean checkout, and it is **not
+signed off**.
+
+* Rebuilt from scratch with THREADS=4 (``make xp_top``); the partitions'
+  layouts are byte for byte those of release 1.1 and the tile's final DEF
+  is that of the grid's trial build.
+* ``xp_port``: SIGNOFF PASS. ``xp_vport``: SIGNOFF PASS. Both whole runs
+  (``--record``) of 2026-12-23 in the working folder, lock included.
+* ``xp_top``: SIGNOFF OPEN (27 passed; ir and electrical open, both in ``signoff/pending``), power 314.2 mW. Setup is +16.1 ps at SS and hold
+  +7.2 ps at FF. The static drop is 2.57% (VDD) and 2.43% (VSS),
+  both at ``u_vport``'s centre, against the tile's 1.5% share. The 654 bond
+  ports fail the port buffer item as before.
+* Own checks: scan shift, four-state, targets, bond ports and flat timing
+  pass (setup +8.8 ps at SS, hold +7.2 ps at FF); the clock arrival check
+  fails on the grant registers alone, by design.
+* Views: ``make handoff``, ``handoff-check`` and ``tile-model-check`` pass;
+  the tile's views agree with flat timing within 3.2 ps at every port but
+  ``rst_n`` (243.3 ps) and ``presetn`` (73.3 ps).
+
 Release 1.1
 -----------
 
