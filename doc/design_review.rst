@@ -314,3 +314,14 @@ were changed and reviewed again from the requirements and the changed plan.
        wide-metal spacing at its openings. Listed in the pending rows with
        its cause.
      - the top's IR run
+   * - R25
+     - The rails of the tile's rows carried their current up to 5.4 um on
+       18 nm of M1 and M2 between two M5 pairs 10.8 um apart: 15.5 mV
+       (VDD) and 16.9 mV (VSS) in the south arm's west corner, and over
+       10.5 mV along the south edge and beside the west partitions.
+     - blocks sign-off
+     - A second set of M5 pairs halfway between the first, everywhere but
+       the north strip, whose routing left M6 shorts with it (trial H).
+       The strip stays at 13.2 mV (VDD) and 14.1 mV (VSS), open.
+     - the top's IR run and routing check (record "The tile's fourth
+       grid", trials G and H)

@@ -182,8 +182,11 @@ M9      VDD   1.8         x = 6.485 + 6k       y = 2.273 to 262.073
   175.578 um), by one more pair in the channel west of it (VDD at
   x = 81.808 um, VSS at 82.448 um, from y = 164.6 um north) and by the
   window grid.
-* Over the arms the tile's rows have M1 and M2 rails of 0.018 um and pairs
-  of M5 (0.12 um) and M6 (0.288 um) straps at 10.8 um pitch. One more M6
+* Over the arms the tile's rows have M1 and M2 rails of 0.018 um, pairs
+  of M5 straps (0.12 um) at 5.4 um pitch (VSS at x = 2.7 + 5.4k um, VDD
+  0.192 um east of it; the north strip has only every other pair, at
+  x = 2.7 + 10.8k um) and pairs of M6 straps (0.288 um) at 10.8 um pitch.
+  One more M6
   pair runs under the north partitions (VSS at y = 173.322 um) and one
   across the north strip (VSS at y = 259.062 um, VDD at 259.446 um). Ten
   M7 feeds of 0.544 um on terminal columns join the strip's pair to the M8

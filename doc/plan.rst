@@ -652,6 +652,12 @@ rail (1.6 um at 20 um up to release 1.1). Since commit ``d323613``:
 * no cells in the south arm's two outer rows, whose rails the edge pins
   keep from the via stacks.
 
+Since the commit after it, a second set of M5 pairs halfway between the
+first (5.4 um apart) brings every row of the arms within 2.7 um of an M5
+pair, except the north strip, which keeps the first set alone: with the
+second there too, the north link's nets left M6 shorts in the strip
+(record "The tile's fourth grid", trials G and H).
+
 Bond window
 ~~~~~~~~~~~
 

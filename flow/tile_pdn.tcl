@@ -198,6 +198,9 @@ add_pdn_stripe -grid tile -layer M2 -width $rail_width -followpins
 # from the nearest pair, and one across the north strip, which the grid's pairs miss.
 lassign $m5_strap width spacing pitch
 add_pdn_stripe -grid tile -layer M5 -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
+if {$m5_second_set} {
+  add_pdn_stripe -grid tile -layer M5 -width $width -spacing $spacing -pitch $pitch -offset [expr {3 * $pitch / 4}]
+}
 lassign $m6_strap width spacing pitch
 add_pdn_stripe -grid tile -layer M6 -width $width -spacing $spacing -pitch $pitch -offset [expr {$pitch / 4}]
 set extra_pairs {}
@@ -243,6 +246,48 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
+}
+
+# The second M5 set's pairs over the north strip come out again, with their via stacks from the rails and their
+# vias to the strip's M6 pair. Each is {x0 x1}, in microns, from the set's offset.
+proc strip_m5_second_pairs {} {
+  lassign $::m5_strap width spacing pitch
+  set spans {}
+  for {set x [expr {3 * $pitch / 4}]} {$x < $::side} {set x [expr {$x + $pitch}]} {
+    if {$x > $::vport_x0 && $x < $::vport_x1} {
+      lappend spans [list [expr {$x - $width / 2}] [expr {$x + 1.5 * $width + $spacing}]]
+    }
+  }
+  return $spans
+}
+if {$m5_second_set} {
+  set dropped 0
+  set spans [strip_m5_second_pairs]
+  foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        lassign [box_microns $box] x0 y0 x1 y1
+        if {$y0 < $vport_y1 - 0.001} continue
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          set bottom [expr {$via eq "NULL" ? [[$box getTechVia] getBottomLayer] : [$via getBottomLayer]}]
+          if {[$bottom getName] ni {M2 M3 M4 M5}} continue
+        } elseif {[[$box getTechLayer] getName] ni {M3 M4 M5}} {
+          continue
+        }
+        set x [expr {($x0 + $x1) / 2}]
+        foreach span $spans {
+          lassign $span low high
+          if {$x > $low && $x < $high} {
+            odb::dbSBox_destroy $box
+            incr dropped
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "grid: [llength $spans] pairs of the second M5 set left out of the north strip ($dropped shapes)"
 }
 
 # The built mesh must have its straps where the window's straps reach.

@@ -50,6 +50,11 @@ set strap_pin_clearance 0.6             ;# a little over the global router's gce
 # was fed from the east end alone.
 set rail_width 0.018
 set m5_strap {0.12 0.072 10.8}
+# A second M5 set halfway between the first: the rails between two pairs of the first set carried their rows'
+# current up to 5.4 um on 18 nm of M1 and M2, and the south arm's corner rows read 2.4% of drop. The north strip
+# keeps the first set alone: with the second there too, the north link's nets left M6 shorts and end-of-line
+# markers among the strip's pins and buffers.
+set m5_second_set 1
 set m6_strap {0.288 0.096 10.8}
 set m7_strap_width 0.544
 set m7_strap_spacing 1.2

@@ -116,7 +116,7 @@ What limits it
   reaches its pins' middles through one VDD spine strap and two VSS spine
   straps, which carry it between M8 crossings 6 um apart.
 * The tile's own cells: the second M5 set (D) meets the share, but its
-  strip markers must be cleared first.
+  strip markers must be cleared first (see the fifth grid below).
 
 Not checked
 -----------
@@ -125,3 +125,63 @@ The trials ran sign-off's power, drop, routing, slack and levels items
 only; commit ``d323613`` was then signed off whole (see the tile's sign-off
 excerpt and the release note). The scratch estimate is not kept in the
 project.
+
+The fifth grid: a second M5 set outside the north strip
+-------------------------------------------------------
+
+Later on 2026-12-23, from commit ``d323613`` with the partitions of release
+1.1 byte for byte, two whole tile builds (THREADS=4, floorplan to ECO),
+each judged by ``signoff run signoff/xp_top.toml --only
+levels,power,ir,routing,slack``. The feed points did not change (the
+regenerated ``[power]`` table equals the committed one).
+
+G. D's second M5 set, with every pair of it over the north strip taken
+   out again after pdngen (9 pairs, 405 shapes: the straps with their via
+   stacks from the rails and their vias to the strip's M6 pair). The router
+   left one M6 short in the strip (``n_rx_flit[26]`` and ``[27]`` at
+   x = 154.3 um) that the ECO cleared; sign-off's routing check passes,
+   setup +16.8 ps, hold +4.8 ps at sign-off. Drop: the tile's own cells at
+   most 13.2 mV (VDD) and 14.1 mV (VSS), all of it in the north strip; every
+   other row of the tile at most 10.6 mV. ``u_vport`` 18.0 mV and 17.0 mV
+   and the ``xp_port`` centres 9.6 to 13.1 mV, as in C.
+H. G, but keeping the second set's pairs over the strip that stand more than
+   2.4 um from a strip feed (4 of 9 left out). Sign-off's routing check
+   failed: 10 M6 shorts among the north link's nets in the strip (at
+   x = 104.7 to 163.2 um, near kept and removed pairs alike) and 2 M7 corner
+   spacing markers at the south edge. Not taken.
+
+G is taken (commit after ``d323613``; its whole sign-off is in the tile's
+excerpt). Where the strip's 13 to 14 mV arises, read from sign-off's
+current table of G at the worst rows (x = 110 to 122 um, the top rows of
+the strip, midway between two M5 pairs): the strip draws about 1.8 mW,
+and the rows beside ``xp_vport`` just west of it read 1.0 to 1.6 mV, so the
+drop is in the strip's own path, not in the mesh. It adds up from the
+rails' 5.4 um of 18 nm M1 and M2 and their single-cut stacks to M5 (about
+3.6 mV by estimate), the M6 pair's run of up to 7.2 um to a feed (about
+3 mV), the two-cut V5 vias (about 1.8 mV) and the M5 straps' run from the
+pair at the strip's foot to its top rows (about 1.5 mV). Every remedy adds
+metal on M5 or M6 in the strip, where H's shorts show that the north
+link's routing has no room left, or moves the feeds, which moves the north
+pins (trial E).
+
+Two probes of the partitions' current model, scratch runs outside the
+project on the tile of commit ``d323613``:
+
+* OpenROAD's own analysis (the one that sign-off runs), with every M6
+  supply pin shape of the partitions' abstracts cut into pieces of 2.4 um:
+  the partitions' nodes read 4.2 to 4.9 mV and the tile's own cells 15.6 mV
+  (VDD) and 17.2 mV (VSS). The analysis ties each partition's pin shapes to
+  one node of the instance, so 1,443 pieces of ``xp_vport``'s pins joined
+  there stand for a conductor that the partition does not have: the figure
+  is optimistic, and was not kept.
+* The layout tool's own analysis, which spreads each pin's current along
+  the pin: ``u_vport`` 36.3 mV, the ``xp_port`` instances 11.6 to 13.1 mV
+  and the tile's own cells 18.5 mV (VDD) and 19.3 mV (VSS). The currents it
+  reports around ``xp_vport`` are some tens of uA a strap segment, which do
+  not account for its figure at the partition; the difference was not
+  resolved, and the probe was not kept as a check.
+
+Neither probe supports a claim that sign-off's figure at ``u_vport``
+overstates the partition's drop, so the pending rows keep that item as a
+shortfall of the design, not of the tool.
+
