@@ -6,22 +6,21 @@ connects it to its neighbours, the local device, the core cluster and the
 partner die. The die places the tile 48 times. The behaviour is in
 :doc:`plan` and every port and register in :doc:`interface`.
 
-The outline, pins, bond terminals, power grid and open limits are of the
-layouts built by commit ``d323613`` on 2026-12-23, whose power grid differs
-from release 1.1's and whose north and south link pins stand off the north
-strip's supply feeds; their figures come from that build's sign-off runs,
-``make own-checks``, ``make handoff`` and ``make tile-model-check``. Pin and
-strap positions are read from the routed tile's final DEF. Port budgets are
-from the constraint files, unchanged since release 1.1. The measured clock
-insertion is of release 1.1 (commit ``78eaf1f``) and was not measured again
-on the new grid. The design is not signed off. What that leaves open for
+The outline, pins, bond terminals, power grid, clock insertion and open
+limits are of the layouts built by commit ``77ca80d`` on 2026-12-23, whose
+power grid differs from release 1.1's and whose north and south link pins
+stand off the north strip's supply feeds; their figures come from that
+build's sign-off runs, ``make own-checks``, ``make handoff`` and ``make
+tile-model-check``. Pin and strap positions are read from the routed
+tile's final DEF. Port budgets are from the constraint files, unchanged
+since release 1.1. The design is not signed off. What that leaves open for
 the die is listed under `Open limits`_.
 
 Outline
 -------
 
 The tile is a 262.17 um square block, with the origin of its LEF abstract
-in the south-west corner (final DEF of commit ``d323613``).
+in the south-west corner (final DEF of commit ``77ca80d``).
 
 ==============  ==============  ======================================  ===========
 instance        master          placed at (um)                          orientation
@@ -143,7 +142,8 @@ that take the partitions' M6 straps up, a mesh of M8 (horizontal) and M9
 Mesh
 ~~~~
 
-This is the grid of commit ``d323613`` (record "The tile's fourth grid").
+This is the grid of commit ``77ca80d`` (record "The tile's fourth grid",
+trial G).
 Each layer of the mesh has a VSS and VDD pair every 6 um, 1.8 um wide and
 1.0 um apart. One pair is centred on each of the bond window's centre
 lines (x = 131.085 um and y = 211.773 um), so the positions repeat with
@@ -234,16 +234,16 @@ Via stacks
 ~~~~~~~~~~
 
 The grid stage counts these supply vias on each rail (report
-``tile_pdn.txt`` of the build of commit ``d323613``), as vias and their
+``tile_pdn.txt`` of the build of commit ``77ca80d``), as vias and their
 cuts, by the lower layer and by whether the via lies in the bond window.
 
 ==========  ======================================  ===================  ===================
 layers      where                                   VDD vias (cuts)      VSS vias (cuts)
 ==========  ======================================  ===================  ===================
 M6 to M7    window: tracks on ``xp_vport``'s M6     729 (2,187)          729 (2,187)
-M6 to M7    tile: straps, spines and strip feeds    510 (3,060)          597 (3,582)
+M6 to M7    tile: straps, spines and strip feeds    510 (3,060)          609 (3,654)
 M7 to M8    window: tracks and supply terminals     741 (6,132)          739 (6,082)
-M7 to M8    tile                                    574 (91,973)         645 (103,845)
+M7 to M8    tile                                    574 (91,973)         661 (106,421)
 M8 to M9    window                                  729 (21,870)         729 (21,870)
 M8 to M9    tile                                    1,808 (441,248)      1,753 (427,168)
 ==========  ======================================  ===================  ===================
@@ -335,10 +335,10 @@ measured it across both levels:
 ===========================  ========  ========
 registers                    SS (ps)   FF (ps)
 ===========================  ========  ========
-the top's own (7,914)        283.5     186.5
-each ``xp_port`` (3,581)     273.6 to  181.7 to
-                             283.1     188.2
-``u_vport`` (4,893)          280.4     185.2
+the top's own (7,914)        279.3     182.4
+each ``xp_port`` (3,581)     278.1 to  184.4 to
+                             280.7     187.8
+``u_vport`` (4,893)          280.5     184.4
 ===========================  ========  ========
 
 The partitions' registers are aimed 6 ps before the top's. The typical
@@ -425,7 +425,7 @@ Views
 and collects them into ``build/handoff/LEVEL/``. It fails if a view is
 missing or stale. ``make handoff-check`` checks those folders again without
 building anything. Both passed on all three levels for commit
-``d323613``, so
+``77ca80d``, so
 the tile now comes with its own abstract, timing views and parasitics, as
 the partitions do.
 
@@ -480,27 +480,31 @@ file                   contents
 Open limits
 -----------
 
-Figures of commit ``d323613`` (2026-12-23, whole sign-off runs of every
-level in the working build).
+Figures of commit ``77ca80d`` (2026-12-23, whole sign-off runs of every
+level in the working build; the partitions' layouts are those of release
+1.1).
 
 * The tile's static drop is 2.57% on VDD and 2.43% on VSS, both at
   ``u_vport``'s centre, against its 1.5% share, with the feed points given
   under `Power grid`_ (6.79% and 7.12% in release 1.1). Sign-off's analysis
   draws all of ``xp_vport``'s current from the bond window's centre line,
   which the window's straps reach only across the terminal openings. The
-  partitions' own drops are 0.69% and 0.53%. See the run record "The
+  ``xp_port`` centres read 9.6 to 13.1 mV and the tile's own cells up to
+  13.2 mV (VDD) and 14.1 mV (VSS) in the north strip, and elsewhere 9.1 mV
+  (VDD) and 10.6 mV (VSS).
+  The partitions' own drops are 0.69% and 0.53%. See the run record "The
   tile's fourth grid".
 * The 654 bond ports fail the sign-off command's port buffer item, which
   counts a hardened block's pin as logic. ``make check-bond`` stands in
   for it.
-* The partitions' grant registers are clocked 31.1 to 35.1 ps after their
+* The partitions' grant registers are clocked 31.2 to 35.1 ps after their
   reference register at SS, against the 30 ps of the clock arrival check.
   They hang one buffer late by design, for the allocator loop.
 * The register file macro has one typical view (25 C, 0.7 V), which every
   corner uses. The budgets give it 10% of derate.
 * The tile's timing views agree with flat timing at its ports within
-  3.2 ps (``clu_req_in`` setup at SS), except at ``rst_n`` (243.3 ps) and
-  ``presetn`` (73.3 ps), whose bounds from the pin (see `Clocks and
+  3.6 ps (``clu_req_in`` setup at SS), except at ``rst_n`` (232.7 ps) and
+  ``presetn`` (71.5 ps), whose bounds from the pin (see `Clocks and
   resets`_) the views cannot carry (``make tile-model-check``).
 * The views leave out path exceptions with ``-through`` or ``-to`` points.
 * The abstracts carry no antenna data.

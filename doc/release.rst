@@ -1,29 +1,39 @@
 Releases
 ========
 
-After release 1.1: the fourth grid
-----------------------------------
+After release 1.1: the fourth and fifth grids
+---------------------------------------------
 
-Commit ``d323613`` (2026-12-23) rebuilds the tile's power grid (run record
-"The tile's fourth grid"). It is no release: it was built in the working
-build, not by ``make signoff`` from a clean checkout, and it is **not
-signed off**.
+Commits ``d323613`` and ``77ca80d`` (2026-12-23) rebuild the tile's power
+grid (run record "The tile's fourth grid"). They are no release: they were
+built in the working build, not by ``make signoff`` from a clean checkout,
+and they are **not signed off**.
 
-* Rebuilt from scratch with THREADS=4 (``make xp_top``); the partitions'
-  layouts are byte for byte those of release 1.1 and the tile's final DEF
-  is that of the grid's trial build.
-* ``xp_port``: SIGNOFF PASS. ``xp_vport``: SIGNOFF PASS. Both whole runs
-  (``--record``) of 2026-12-23 in the working folder, lock included.
-* ``xp_top``: SIGNOFF OPEN (27 passed; ir and electrical open, both in ``signoff/pending``), power 314.2 mW. Setup is +16.1 ps at SS and hold
-  +7.2 ps at FF. The static drop is 2.57% (VDD) and 2.43% (VSS),
-  both at ``u_vport``'s centre, against the tile's 1.5% share. The 654 bond
-  ports fail the port buffer item as before.
-* Own checks: scan shift, four-state, targets, bond ports and flat timing
-  pass (setup +8.8 ps at SS, hold +7.2 ps at FF); the clock arrival check
-  fails on the grant registers alone, by design.
-* Views: ``make handoff``, ``handoff-check`` and ``tile-model-check`` pass;
-  the tile's views agree with flat timing within 3.2 ps at every port but
-  ``rst_n`` (243.3 ps) and ``presetn`` (73.3 ps).
+* ``d323613``: rebuilt from scratch with THREADS=4 (``make xp_top``); the
+  partitions' layouts are byte for byte those of release 1.1 and the
+  tile's final DEF is that of the grid's trial build. ``xp_port`` and
+  ``xp_vport``: SIGNOFF PASS, both whole runs (``--record``) of 2026-12-23
+  in the working folder, lock included. ``xp_top``: SIGNOFF OPEN (27
+  passed; ir and electrical open), setup +16.1 ps, hold +7.2 ps, power
+  314.2 mW, static drop 2.57% (VDD) and 2.43% (VSS) at ``u_vport``'s
+  centre. Own checks as below; flat timing setup +8.8 ps, hold +7.2 ps.
+* ``77ca80d`` adds a second set of M5 pairs outside the north strip. Its
+  tile (final DEF the same file as its trial build's) reads SIGNOFF OPEN
+  in a whole run (``--record``, 27 passed; ir and electrical open in
+  ``signoff/pending``), setup +16.8 ps at SS, hold +4.8 ps at FF, power
+  314.0 mW. The static drop is unchanged at ``u_vport``'s centre (2.57%
+  and 2.43%); the tile's own cells read at most 13.2 mV (VDD) and 14.1 mV
+  (VSS) in the north strip and 9.1 mV and 10.6 mV elsewhere, against
+  15.5 mV and 16.9 mV before. The 654 bond ports fail the port buffer item
+  as before (tried again with sign-off 1.6d).
+* Own checks of ``77ca80d``: scan shift, four-state, targets, bond ports
+  and flat timing pass (setup +5.7 ps at SS, hold +5.8 ps at FF, hold
+  +6.1 ps in scan shift); the clock arrival check fails on the grant
+  registers alone, by design (31.2 to 35.1 ps).
+* Views of ``77ca80d``: ``make handoff``, ``handoff-check`` and
+  ``tile-model-check`` pass; the tile's views agree with flat timing within
+  3.6 ps at every port but ``rst_n`` (232.7 ps) and ``presetn``
+  (71.5 ps).
 
 Release 1.1
 -----------

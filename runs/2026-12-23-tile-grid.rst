@@ -142,7 +142,8 @@ G. D's second M5 set, with every pair of it over the north strip taken
    x = 154.3 um) that the ECO cleared; sign-off's routing check passes,
    setup +16.8 ps, hold +4.8 ps at sign-off. Drop: the tile's own cells at
    most 13.2 mV (VDD) and 14.1 mV (VSS), all of it in the north strip; every
-   other row of the tile at most 10.6 mV. ``u_vport`` 18.0 mV and 17.0 mV
+   other row of the tile at most 9.1 mV (VDD) and 10.6 mV (VSS, on the south
+   edge at x = 103.3 um). ``u_vport`` 18.0 mV and 17.0 mV
    and the ``xp_port`` centres 9.6 to 13.1 mV, as in C.
 H. G, but keeping the second set's pairs over the strip that stand more than
    2.4 um from a strip feed (4 of 9 left out). Sign-off's routing check

@@ -210,4 +210,7 @@ Records
 * ``2026-12-23-tile-grid.rst``: the tile's fourth grid (M7 spines, a 6 um M8 and M9 mesh, north strip feeds), its
   trials and what limits its static drop. The flat timing of its layout (commit d323613, ``make own-checks`` on
   2026-12-23) is in ``flat/fourth_grid_func.rst``, ``fourth_grid_shift.rst`` and ``fourth_grid_clocks.rst``,
-  copied unchanged from the build's ``checks/flat`` folder.
+  copied unchanged from the build's ``checks/flat`` folder. Its fifth grid (a second M5 set outside the north strip,
+  trials G and H) is in the same record; the flat timing of that layout (commit 77ca80d, ``make own-checks`` on
+  2026-12-23) is in ``flat/fifth_grid_func.rst``, ``fifth_grid_shift.rst`` and ``fifth_grid_clocks.rst``, copied
+  unchanged the same way.
