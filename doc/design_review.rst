@@ -311,8 +311,10 @@ were changed and reviewed again from the requirements and the changed plan.
        window.
      - blocks sign-off (open)
      - Not fixed. A sheet of one rail per layer over the window breaks the
-       wide-metal spacing at its openings. Listed in the pending rows with
-       its cause.
+       wide-metal spacing at its openings. A probe with the supply
+       terminals moved onto the window's two centre columns read 9.3 mV
+       (VDD) and 9.5 mV (VSS) at ``u_vport``: the bond map's supply sites
+       decide the figure. Listed in the pending rows with its cause.
      - the top's IR run
    * - R25
      - The rails of the tile's rows carried their current up to 5.4 um on

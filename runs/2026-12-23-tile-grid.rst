@@ -186,3 +186,34 @@ Neither probe supports a claim that sign-off's figure at ``u_vport``
 overstates the partition's drop, so the pending rows keep that item as a
 shortfall of the design, not of the tool.
 
+Supply terminals on the window's centre columns
+-----------------------------------------------
+
+Two more scratch probes, on the routed tile of commit ``77ca80d`` with
+OpenROAD's own analysis and the instance powers of that tile's sign-off
+run, moved the 22 supply terminals' feed points (12 VDD, 10 VSS) in the
+analysis only: each moved terminal is stood for by a 0.416 um feed square
+on its rail's M8 strap in the row gap beside its site, where the
+terminal's own M8 patch would join it. The layout was not changed.
+
+* All 11 pairs on the two centre columns (x = 131.085 +- 1.2 um), VDD in
+  rows 1, 6, 11, 15, 20 and 25 and VSS in rows 3, 8, 13, 18 and 23:
+  ``u_vport`` 9.3 mV (VDD) and 9.5 mV (VSS), 1.33% and 1.36%, against
+  18.0 mV and 17.0 mV with the terminals where they are. The worst drop of
+  the tile then moves to the north strip (12.6 mV and 13.5 mV) and the
+  ``xp_port`` centres (up to 12.5 mV and 13.1 mV).
+* Each rail's terminals about 20 um apart, as the plan's bond map asks:
+  VDD pairs on the centre columns in rows 3, 11 and 19 and at +- 18 um in
+  rows 7, 15 and 23; VSS pairs on the centre columns in rows 7, 15 and 23
+  and at +- 18 um in rows 11 and 19: ``u_vport`` 11.0 mV and 11.2 mV (1.57%
+  and 1.60%).
+
+So the supply terminals' places in the bond map, not the window's straps,
+decide the figure at ``u_vport``: the analysis draws the partition's
+current from the centre line, and a terminal beside that line feeds it
+over 1.2 um of strap. A bond map with supply pairs on the centre columns
+changes ``xp_vport``'s bond pins and the interface to the partner die, and
+needs the plan's spacing of about 20 um to be given up on the centre
+columns; it is the next step, together with the north strip and the
+``xp_port`` centres, which would then set the tile's figure.
+
