@@ -1,6 +1,32 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of the Nudibranch-XP tile is the layout built by commit
+``77ca80d`` (2026-12-23): release 1.1's partitions with the tile's fifth
+power grid (below). It is **not signed off**.
+
+* Built and signed off by ``make signoff`` (``--release``) from a clean
+  clone of commit ``f472611`` on a fresh build folder, THREADS=4, empty
+  home folder, on 2026-12-23 from 04:58 to 06:18 UTC. Its final DEFs are
+  the same files as those of the working build.
+* ``xp_port``: SIGNOFF PASS (28 passed). ``xp_vport``: SIGNOFF PASS (28
+  passed). ``xp_top``: SIGNOFF FAIL (27 passed; ir and electrical fail,
+  both in ``signoff/pending``). The record check passed at every level,
+  so the figures of the README were reproduced. Lock was not applicable
+  in the clone's folder.
+* Tile: setup +16.8 ps at SS, hold +4.8 ps at FF, power 314.0 mW; static
+  drop 2.57% (VDD) and 2.43% (VSS) at ``u_vport``'s centre against the
+  1.5% share; the 654 bond ports fail the port buffer item, which
+  ``make check-bond`` stands in for.
+* Own checks: scan shift, four-state, targets, bond ports and flat timing
+  pass; the clock arrival check fails on the grant registers alone, by
+  design. ``make handoff``, ``handoff-check``, ``cell-counts`` and
+  ``tile-model-check`` pass (128,721 cells placed with ties).
+* Excerpts: ``runs/signoff/release_1.2_*.txt``.
+
 After release 1.1: the fourth and fifth grids
 ---------------------------------------------
 
