@@ -314,7 +314,9 @@ were changed and reviewed again from the requirements and the changed plan.
        wide-metal spacing at its openings. A probe with the supply
        terminals moved onto the window's two centre columns read 9.3 mV
        (VDD) and 9.5 mV (VSS) at ``u_vport``: the bond map's supply sites
-       decide the figure. Listed in the pending rows with its cause.
+       decide the figure, but such a map fits the analysis' model rather
+       than the partition's spread current, so it was not taken. Listed in
+       the pending rows with its cause.
      - the top's IR run
    * - R25
      - The rails of the tile's rows carried their current up to 5.4 um on

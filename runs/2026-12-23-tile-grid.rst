@@ -213,7 +213,18 @@ decide the figure at ``u_vport``: the analysis draws the partition's
 current from the centre line, and a terminal beside that line feeds it
 over 1.2 um of strap. A bond map with supply pairs on the centre columns
 changes ``xp_vport``'s bond pins and the interface to the partner die, and
-needs the plan's spacing of about 20 um to be given up on the centre
-columns; it is the next step, together with the north strip and the
-``xp_port`` centres, which would then set the tile's figure.
+gives up the plan's spread of about 20 um on the centre columns. It would
+also fit the bond map to the analysis' model of the partition, whose
+current it draws from the centre line, rather than to the partition
+itself, which draws its current over the whole window, where terminals
+spread evenly serve it best. It is therefore an option to weigh, not a
+fix taken; the north strip and the ``xp_port`` centres would set the
+tile's figure after it.
+
+At the ``xp_port`` centres, sign-off's current table of ``77ca80d`` shows
+where the drop arises: each of the 16 VDD pins of ``u_port_n`` hands 2.9
+to 5.0 mA to the spine's VDD strap through one V6 array of 6 cuts (about
+1.4 ohm), some 4 to 7 mV, and the spine carries it to M8 straps 6 um
+apart. More cuts need a wider spine strap, which takes M7 tracks from the
+cluster buses' pins over the partition.
 
