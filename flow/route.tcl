@@ -114,12 +114,11 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 check_placement -verbose
 
-# FINAL DATABASE
-# The DEF and database are written before extraction, which drops the router's patches.
+# STAGE DATABASE
+# The DEF and database are written before extraction, which drops the router's patches. The final files are the
+# ECO stage's alone: when a change here left the route as it was, the ECO stage was not run again, and final files
+# written here had replaced its layout.
 write_stage route
-write_db [file join $results final.odb]
-write_def [file join $results final.def]
-write_verilog -remove_cells [list TAPCELL* FILLER*] [file join $results final.v]
 
 # FIGURES
 extract_parasitics -for_timing -ext_model_file $env(KIT)/rcx_patterns.rules
