@@ -51,6 +51,15 @@ if {[llength $hold_buffers]} {
 set hold_margin -0.1
 set hold_uncertainty 13
 repair_design
+# Under the functional constraints scan_en is held low, so its nets are constant and repair_design passes them by,
+# while sign-off times their slew. A level that asks for it repairs them once more with scan_en left open.
+if {[info exists scan_enable_repair] && $scan_enable_repair} {
+  set ::scan_free 1
+  read_sdc $env(SDC)
+  repair_design
+  unset ::scan_free
+  read_sdc $env(SDC)
+}
 repair_timing -setup
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 repair_timing -hold -hold_margin $hold_margin

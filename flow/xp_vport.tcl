@@ -50,3 +50,8 @@ set strap_pitch 2.4
 
 # PLACEMENT
 set place_density 0.60
+
+# ROUTING
+# An inverter of the scan enable drove a dozen strong loads at 340 ps of slew in sign-off (limit 320 ps), on nets
+# that the repairs had passed by as constant. The route stage repairs the enable's nets with scan_en left open.
+set scan_enable_repair 1
