@@ -58,6 +58,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--spacing", type=float, default=20.0, help="um between feed points of a rail")
+    parser.add_argument("--reach", type=float, default=5.0, help="um from a lattice point to its strap")
     parser.add_argument("--bond-pins", default="z_*", help="pattern of the bond terminal pins")
     parser.add_argument("--terminal-layer", default="M7", help="layer of the supply bond terminals")
     options = parser.parse_args()
@@ -68,31 +69,49 @@ def main():
     all_pins = pins(text)
     keep_out = window(all_pins, options.bond_pins)
 
-    def crosses(x, low, high):
-        return keep_out and keep_out[0] <= x <= keep_out[2] and low <= keep_out[3] and high >= keep_out[1]
+    def inside(x, y):
+        return keep_out and keep_out[0] <= x <= keep_out[2] and keep_out[1] <= y <= keep_out[3]
 
     found = straps(text, options.layer)
     if not found:
         sys.exit(f"power_sources: no {options.layer} straps in {options.def_file}")
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    die_x, die_y = int(die.group(3)), int(die.group(4))
+    reach = round(options.reach * units)
 
-    # The window's own straps cross it and carry no feed point, so only the tile's straps beyond it are taken.
-    # On those, one point a rail every spacing in both directions.
+    # A lattice at the spacing in both directions, from half a spacing off the die's south-west corner. Each point
+    # outside the bond window goes onto the nearest strap of the rail that runs through it, if one lies within
+    # the reach; the window's own straps count where they run beyond it.
     print("[power]")
+    columns = range(spacing // 2, die_x + 1, spacing)
+    lattice_rows = range(spacing // 2, die_y + 1, spacing)
     for net, shapes in sorted(found.items()):
-        shapes = [shape for shape in shapes if not crosses(*shape)]
-        columns = sorted({x for x, _, _ in shapes})
-        chosen = []
-        for x in columns:
-            if not chosen or x - chosen[-1] >= spacing:
-                chosen.append(x)
         points = []
-        for x in chosen:
-            for _, low, high in sorted(shape for shape in shapes if shape[0] == x):
-                y = spacing // 2
-                while y <= high:
-                    if y >= low:
-                        points.append((options.layer, x, y))
-                    y += spacing
+        for x in columns:
+            for y in lattice_rows:
+                near = [shape for shape in shapes if shape[1] <= y <= shape[2] and abs(shape[0] - x) <= reach]
+                if near:
+                    strap_x = min(near, key=lambda shape: abs(shape[0] - x))[0]
+                    if not inside(strap_x, y):
+                        points.append((options.layer, strap_x, y))
+
+            # A piece of strap beyond the window that no row of the lattice crosses, such as a short strap at the
+            # die's edge, takes one point at its middle, the nearest piece to the column for each span.
+            pieces = []
+            for strap_x, low, high in shapes:
+                if abs(strap_x - x) > reach:
+                    continue
+                spans = [(low, high)]
+                if keep_out and keep_out[0] <= strap_x <= keep_out[2]:
+                    spans = [(low, min(high, keep_out[1])), (max(low, keep_out[3]), high)]
+                for start, end in spans:
+                    if end > start and not any(start <= y <= end for y in lattice_rows):
+                        pieces.append((abs(strap_x - x), strap_x, start, end))
+            taken = []
+            for _, strap_x, start, end in sorted(pieces):
+                if all(end < low or start > high for low, high in taken):
+                    taken.append((start, end))
+                    points.append((options.layer, strap_x, (start + end) // 2))
         if not points:
             sys.exit(f"power_sources: no feed point on {net}")
 
