@@ -310,14 +310,12 @@ were changed and reviewed again from the requirements and the changed plan.
        on VDD and 17.0 mV (2.43%) on VSS, unchanged by the mesh around the
        window.
      - blocks sign-off (open)
-     - Not fixed. A sheet of one rail per layer over the window breaks the
-       wide-metal spacing at its openings. A probe with the supply
-       terminals moved onto the window's two centre columns read 9.3 mV
-       (VDD) and 9.5 mV (VSS) at ``u_vport``: the bond map's supply sites
-       decide the figure, but such a map fits the analysis' model rather
-       than the partition's spread current, so it was not taken. Listed in
-       the pending rows with its cause.
-     - the top's IR run
+     - A sheet of one rail per layer over the window breaks the wide-metal
+       spacing at its openings, so the bond map's supply sites were moved
+       instead: eight pairs on the window's two centre columns, the rails
+       taking turns every 7.2 um, and three pairs 18 um to either side
+       (case R26).
+     - the top's IR run (record "The tile's sixth grid")
    * - R25
      - The rails of the tile's rows carried their current up to 5.4 um on
        18 nm of M1 and M2 between two M5 pairs 10.8 um apart: 15.5 mV
@@ -329,3 +327,24 @@ were changed and reviewed again from the requirements and the changed plan.
        The strip stays at 13.2 mV (VDD) and 14.1 mV (VSS), open.
      - the top's IR run and routing check (record "The tile's fourth
        grid", trials G and H)
+   * - R26
+     - Sign-off's feed points stood on the tile mesh's M9 straps alone,
+       every 24 um east and west and none over the window's band north of
+       the window, so the north strip and both west partitions lay between
+       columns; each ``xp_port`` handed 3 to 5 mA per supply pin to its
+       spine through one V6 array of 6 cuts; the supply terminals stood
+       8.4 um and more from the window's centre line, where the analysis
+       draws ``xp_vport``'s current. Probes on the tile of commit
+       ``77ca80d``: 15.6 to 16.6 mV at ``u_vport``, 11.3 to 12.9 mV at the
+       ``xp_port`` centres and 11.6 to 13.4 mV in the strip with the feed
+       lattice alone.
+     - blocks sign-off
+     - Feed points on a 20 um lattice in both directions on the nearest
+       M9 strap of their rail, the window's straps counted beyond the
+       window; V6 cuts at 0.08 um in both directions where the tile's M7
+       straps cross M6 (21 cuts a crossing); the window's M9 straps run
+       north across the strip to the die's edge; the supply terminals of
+       case R24. The ECO stage routes the nets of any marker left by the
+       route stage again.
+     - the top's IR run, routing check and DRC (record "The tile's sixth
+       grid")

@@ -123,8 +123,10 @@ x = 131.085 +- (1.2 + 2.4k) um, on the tile's north-south centre line.
   west. Each ``z_tx`` bit's terminal is at the mirror site of the matching
   ``z_rx`` bit about x = 131.085 um, so the partner's transmit terminal
   lands on our receive terminal.
-* The 22 sites that the bond nets leave free are supply terminals, 12 VDD
-  and 10 VSS, each with the same supply at its mirror site. Each is a feed
+* The 22 sites that the bond nets leave free are supply terminals, 10 VDD
+  and 12 VSS, each with the same supply at its mirror site: eight pairs on
+  the window's two centre columns and three on columns 5 and 20 (the
+  plan's Bond sites table, since the sixth grid). Each is a feed
   point of its rail in the IR figures.
 * The via stack from a terminal to the bond surface belongs to die
   integration and is not drawn in the tile's GDS.
@@ -142,8 +144,8 @@ that take the partitions' M6 straps up, a mesh of M8 (horizontal) and M9
 Mesh
 ~~~~
 
-This is the grid of commit ``77ca80d`` (record "The tile's fourth grid",
-trial G).
+This is the grid of the sixth attempt (record "The tile's sixth grid"), on
+that of commit ``77ca80d`` (record "The tile's fourth grid", trial G).
 Each layer of the mesh has a VSS and VDD pair every 6 um, 1.8 um wide and
 1.0 um apart. One pair is centred on each of the bond window's centre
 lines (x = 131.085 um and y = 211.773 um), so the positions repeat with
@@ -166,7 +168,8 @@ M9      VDD   1.8         x = 6.485 + 6k       y = 2.273 to 262.073
 * The M9 straps end on the outermost M8 strap of their rail and do not
   reach the north or south edge. The die connects to them from above. The
   straps over the window's band end south of ``u_vport`` (y = 168.273 um
-  for VSS, 166.073 um for VDD) and start again north of the window.
+  for VSS, 166.073 um for VDD), and north of them the window's own M9
+  straps run on to the north edge.
 * M7 straps of 0.544 um stand in pairs 1.2 um apart at 18.146 um pitch,
   VSS at x = 12.264 + 18.146k um and VDD 1.744 um east of it. The pitch is
   stretched so that a pair stands 1.2 um inside each end of ``u_vport``.
@@ -210,8 +213,8 @@ the M6 straps of ``xp_vport``.
 ======  ====  ==========  ===================  ===========================
 layer   rail  width (um)  centre lines (um)    extent in the routed tile
 ======  ====  ==========  ===================  ===========================
-M9      VSS   0.64        x = 99.315 + 2.4k    y = 173.473 to 253.273
-M9      VDD   0.64        x = 100.455 + 2.4k   y = 170.273 to 250.073
+M9      VSS   0.64        x = 99.315 + 2.4k    y = 173.473 to 262.170
+M9      VDD   0.64        x = 100.455 + 2.4k   y = 170.273 to 262.170
 M8      VSS   0.64        y = 180.003 + 2.4k   x = 92.785 to 172.585
 M8      VDD   0.64        y = 181.143 + 2.4k   x = 89.585 to 169.385
 M7      VDD   0.032       x = 99.088 + 2.4k    y = 180.621 to 243.831
@@ -220,8 +223,9 @@ M7      VSS   0.032       x = 100.688 + 2.4k   y = 179.715 to 242.925
 
 * The window's M8 straps run out to the tile's nearest M9 strap of their
   rail on each side, and its M9 straps to the nearest M8 strap of their
-  rail below and above; together they span x = 89.585 to 172.585 um and
-  y = 170.273 to 253.273 um.
+  rail below and across the north strip to the tile's north edge, where
+  they meet the strip's M8 straps; together they span x = 89.585 to
+  172.585 um and y = 170.273 to 262.170 um.
 * Between two pairs an opening 0.62 um wide stays over each terminal row
   and column. Over every signal terminal no supply shape on M8 or M9,
   vias included, enters a 0.576 um square (the terminal and 0.08 um on
@@ -234,18 +238,18 @@ Via stacks
 ~~~~~~~~~~
 
 The grid stage counts these supply vias on each rail (report
-``tile_pdn.txt`` of the build of commit ``77ca80d``), as vias and their
+``tile_pdn.txt`` of the build of the sixth grid), as vias and their
 cuts, by the lower layer and by whether the via lies in the bond window.
 
 ==========  ======================================  ===================  ===================
 layers      where                                   VDD vias (cuts)      VSS vias (cuts)
 ==========  ======================================  ===================  ===================
 M6 to M7    window: tracks on ``xp_vport``'s M6     729 (2,187)          729 (2,187)
-M6 to M7    tile: straps, spines and strip feeds    510 (3,060)          609 (3,654)
-M7 to M8    window: tracks and supply terminals     741 (6,132)          739 (6,082)
+M6 to M7    tile: straps, spines and strip feeds    510 (10,710)         609 (12,789)
+M7 to M8    window: tracks and supply terminals     739 (6,082)          741 (6,132)
 M7 to M8    tile                                    574 (91,973)         661 (106,421)
 M8 to M9    window                                  729 (21,870)         729 (21,870)
-M8 to M9    tile                                    1,808 (441,248)      1,753 (427,168)
+M8 to M9    tile                                    1,838 (442,016)      1,780 (429,760)
 ==========  ======================================  ===================  ===================
 
 * Over the window a rail has a via at every crossing of its M9 and M8
@@ -264,13 +268,17 @@ The static drop limit is 2.5% per rail, shared as 1.0% inside each
 partition and 1.5% in the tile. The tile's IR figures assume ideal supplies
 at these feed points:
 
-* One point per rail every 20 um in both directions on the 1.8 um M9
-  straps, at y = 10 + 20k um, which gives 128 points on VDD and 124 on VSS.
-  The window's own M9 straps carry none.
-* The 22 supply terminals, 12 on VDD and 10 on VSS (see `Bond terminals`_).
+* One point per rail every 20 um in both directions, on a lattice from
+  10 um off the die's south-west corner, each on the nearest M9 strap of
+  its rail within 5 um and outside the window, the window's own M9 straps
+  counted beyond the window. A piece of those straps between the window's
+  south edge and the mesh, which no lattice row crosses, takes one point
+  at its middle on each lattice column.
+* The 22 supply terminals, 10 on VDD and 12 on VSS (see `Bond terminals`_).
 
-That is 140 feed points on VDD and 134 on VSS. They are listed in the
-``[power]`` section of the tile's sign-off configuration, which
+That is 170 feed points on VDD and 172 on VSS, 160 of each on M9. They
+are listed in the ``[power]`` section of the tile's sign-off configuration,
+which
 ``scripts/power_sources.py`` writes from the tile's grid DEF. The die's
 supply bond pads must be at least that dense on every tile. The drop with
 these feeds is given under `Open limits`_.

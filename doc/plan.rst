@@ -658,6 +658,19 @@ pair, except the north strip, which keeps the first set alone: with the
 second there too, the north link's nets left M6 shorts in the strip
 (record "The tile's fourth grid", trials G and H).
 
+Since the sixth grid (record "The tile's sixth grid"):
+
+* the V6 arrays where the tile's M7 straps cross M6 straps, the
+  partitions' pins among them, take cuts at 0.08 um in both directions,
+  21 cuts in a 0.544 by 0.288 um crossing where the 0.34 um pitch across
+  the strap left 6;
+* the window's M9 straps run north across the strip to the die's edge, in
+  place of the tile's short M9 pieces there, so the strip's M8 straps meet
+  them;
+* the feed points form a 20 um lattice in both directions (below), and
+  the supply terminals stand mostly on the window's centre columns
+  (Bond sites).
+
 Bond window
 ~~~~~~~~~~~
 
@@ -668,9 +681,10 @@ and M9. The stack from a terminal to the bond surface belongs to die
 integration and is not drawn, so no bond net rises above M7.
 
 * The window's M8 straps run east and west to the nearest M9 pair of the
-  mesh, and its M9 straps north and south to the nearest M8 pair. The
-  mesh keeps M8 off the band of the window's rows and M9 off the band of
-  its columns, so the two grids meet only across layers.
+  mesh, its M9 straps south to the nearest M8 pair and north across the
+  strip to the die's edge. The mesh keeps M8 off the band of the window's
+  rows and M9 off the band of its columns, so the two grids meet only
+  across layers.
 * Each column gap has two M7 tracks of 0.032 um, VDD beside the west
   terminal column and VSS beside the east one, 0.416 um from the column's
   centre line. They carry the via stacks from the M8 straps down to the
@@ -690,6 +704,17 @@ window there is one feed point per rail every 20 um in both directions on
 the M9 straps, written from the built grid by ``scripts/power_sources.py``
 into the tile's sign-off configuration. The reference test vehicle has a
 power bond pad about every 7 um, so this is the sparser case.
+
+The points form a lattice at 20 um from 10 um off the die's south-west
+corner. Each lattice point outside the window goes onto the nearest M9
+strap of its rail that runs through it within 5 um, which on the 6 um
+mesh is at most 3 um away, and the window's own straps count where they
+run beyond the window. A piece of strap beyond the window that no row of
+the lattice crosses (the window's straps between its south edge and the
+mesh) takes one point at its middle on each lattice column. Up to commit
+``77ca80d`` the points stood on the mesh's straps alone, every 24 um east
+and west, and none north of the window, so that the north strip and
+both partitions on the west side lay between columns.
 
 Inside the window, the sites that the 654 bond nets leave free (22 of 676)
 are supply terminals. A free site must mirror a free site about the
@@ -768,29 +793,35 @@ and ``z_rx_credit``. Each transmit bit takes the mirror site, column
 ``25 - c`` of the same row. The 654 bond nets leave 22 sites free, and
 ``xp_vport`` puts no pin there. The tile puts its supply terminals on them,
 each mirror pair on one rail, so that the flipped partner die lands supply
-on the same supply:
+on the same supply. Sign-off's drop analysis draws ``xp_vport``'s current
+from the middle of its M6 pins, all on the window's centre line, so eight
+pairs stand on the two centre columns (12 and 13), the rails taking turns
+every three rows (7.2 um, one rail every 14.4 um), and three pairs on
+columns 5 and 20, 18 um to either side:
 
 =====  ==========  ======
 row    columns     rail
 =====  ==========  ======
-2      5 and 20    VDD
-2      9 and 16    VSS
-9      1 and 24    VDD
-9      5 and 20    VSS
-9      9 and 16    VDD
-16     1 and 24    VSS
-16     5 and 20    VDD
-16     9 and 16    VSS
-23     1 and 24    VDD
-23     5 and 20    VSS
-23     9 and 16    VDD
+2      12 and 13   VDD
+5      12 and 13   VSS
+6      5 and 20    VSS
+8      12 and 13   VDD
+11     12 and 13   VSS
+12     5 and 20    VDD
+14     12 and 13   VDD
+17     12 and 13   VSS
+19     5 and 20    VSS
+20     12 and 13   VDD
+23     12 and 13   VSS
 =====  ==========  ======
 
-Each site's nearest neighbour on its rail is 16.8 to 19.3 um away. The
-sites form a lattice of 4 rows by 6 columns with the rails alternating, and
-one corner pair of it (row 2, columns 1 and 24, nearest the feed points
-outside the window) holds bond pins, since only 11 pairs are free. This
-leaves 12 VDD and 10 VSS terminals.
+This leaves 10 VDD and 12 VSS terminals. Where the partition's current is
+taken as spread over its area, the window is fed along its edges too, and
+the widest stretch between feed columns (the edges, columns 5 and 20 and
+the centre columns) is 16.8 um, as with the map of sites about 20 um apart
+that stood here up to commit ``77ca80d``. The tile's
+table of rails (``supply_sites`` in ``flow/xp_top.tcl``) must name every
+free pair that ``xp_vport``'s bond pins leave, or the grid stage stops.
 
 ``xp_vport``'s M6 straps come as a VSS and VDD pair, 0.288 um wide and
 0.096 um apart, centred on every grid line between two rows of sites and

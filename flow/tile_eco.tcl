@@ -129,6 +129,82 @@ foreach name [dict keys $cells_before] {
 if {[llength $lost]} {
   error "the repair removed [llength $lost] kept buffers: [lrange $lost 0 9]"
 }
+
+# MARKER REPAIR
+# The routed repair keeps a route that has fewer markers than its own, so markers of the route stage can stay
+# among the north link's nets in the north strip and at the corners of the partitions. Each marker's signal nets,
+# the bond terminals' own markers aside, and the signal nets of the cells within 2 um of it lose their wires and
+# are routed again, with a new seed each round, for at most five rounds.
+proc router_markers {report} {
+  set nets {}
+  set boxes {}
+  if {![file exists $report]} {
+    return [list {} {}]
+  }
+  set channel [open $report]
+  set signals {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set names [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+      set signals [lsearch -all -inline -not -regexp $names {^(z_|VDD$|VSS$)}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1] &&
+        [llength $signals]} {
+      lappend nets {*}$signals
+      lappend boxes [list $x0 $y0 $x1 $y1]
+      set signals {}
+    }
+  }
+  close $channel
+  list $boxes [lsort -unique $nets]
+}
+proc nets_near {boxes reach} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x1 < $bx0 - $reach || $x0 > $bx1 + $reach || $y1 < $by0 - $reach || $y0 > $by1 + $reach} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend found [$net getName]
+        }
+      }
+      break
+    }
+  }
+  lsort -unique $found
+}
+set marker_report [file join $results reports tile_eco.drc.rpt]
+file delete $marker_report
+detailed_route -output_drc $marker_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+lassign [router_markers $marker_report] marker_boxes marker_nets
+set round 0
+while {[llength $marker_boxes] && $round < 5} {
+  incr round
+  set nets [lsort -unique [concat $marker_nets [nets_near $marker_boxes 2.0]]]
+  set nets [lsearch -all -inline -not -regexp $nets {^z_}]
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  file delete $marker_report
+  set_thread_count 3
+  detailed_route -output_drc $marker_report -bottom_routing_layer M2 -top_routing_layer M7 -or_seed $round -verbose 1
+  set_thread_count $env(THREADS)
+  lappend eco_lines "marker repair, round $round: [llength $nets] nets routed again for [llength $marker_boxes] markers"
+  lassign [router_markers $marker_report] marker_boxes marker_nets
+}
+set marker_count [llength $marker_boxes]
+lappend eco_lines "router markers besides the bond terminals': $marker_count"
+if {$round} {
+  extract_parasitics -for_timing -ext_model_file $env(KIT)/rcx_patterns.rules
+  lappend eco_lines [eco_slacks "after the marker repair"]
+}
 # VT SHARE
 # At most 32% of the tile's own cells may be SLVT. The placement and repairs took 35%, so the SLVT cells with the
 # most setup slack go to their LVT twin, whose footprint and pins are the same, until 30% are left. Clock cells

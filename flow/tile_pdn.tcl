@@ -59,14 +59,24 @@ for {set row 0} {$row < $sites} {incr row} {
 }
 
 # SUPPLY TERMINALS
-# The free pairs take VDD and VSS in turn, row by row from the south-west.
+# Each free pair takes the rail that the tile's table gives its site, and the table must name every free pair.
+set rails [dict create]
+foreach site $supply_sites {
+  lassign $site row column net_name
+  dict set rails [list $row $column] $net_name
+}
 set supply_terminals {}
 foreach pair $pairs {
   lassign $pair row column mirror
-  set net_name [lindex {VDD VSS} [expr {[llength $supply_terminals] / 2 % 2}]]
-  foreach index [list $column $mirror] {
-    lappend supply_terminals [list $net_name $index $row]
+  if {![dict exists $rails [list $row $column]]} {
+    error "bond sites: the free pair in row $row, columns $column and $mirror, has no rail in the supply table"
   }
+  foreach index [list $column $mirror] {
+    lappend supply_terminals [list [dict get $rails [list $row $column]] $index $row]
+  }
+}
+if {[llength $pairs] != [dict size $rails]} {
+  error "bond sites: [llength $pairs] free pairs, but the supply table names [dict size $rails] sites"
 }
 puts "bond sites: [dict size $taken] bond pins, [llength $supply_terminals] supply terminals"
 
@@ -169,7 +179,10 @@ proc window_reach {m8_straps m9_straps} {
 
 set reach [window_reach [mesh_straps $m8_strap $m8_offset] [mesh_straps $m9_strap $m9_offset]]
 lassign $reach rows_x0 rows_x1 columns_y0 columns_y1
-puts [format "window grid: M8 from %.3f to %.3f um, M9 from %.3f to %.3f um" $rows_x0 $rows_x1 $columns_y0 $columns_y1]
+# North of the window the M9 straps run on across the north strip to the die's edge, where the tile's mesh had only
+# short pieces of M9 on VDD and none on VSS, so that the strip's M8 straps are joined to the window's M9 straps.
+set columns_y1 $side
+puts [format "window grid: M8 from %.3f to %.3f um, M9 from %.3f um to the north edge" $rows_x0 $rows_x1 $columns_y0]
 
 # TILE KEEP-OUTS
 # The tile grid keeps M7 off the pairs that the spines replace, and off the middle third from the south edge of
@@ -234,14 +247,14 @@ foreach layer_name {M8 M9} strap [list $m8_strap $m9_strap] offset [list $m8_off
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
-add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid tile -layers {M7 M8}
 add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # Their M6 straps are their supply pins. The tile's M7 straps take them up.
 define_pdn_grid -name partitions -macro -cells $partition_masters -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 foreach obstruction $obstructions {
@@ -310,7 +323,6 @@ set obstructions [keep_out [list \
   [list M8 0 $rows_y0 [expr {$rows_x0 - $stop}] $rows_y1] \
   [list M8 [expr {$rows_x1 + $stop}] $rows_y0 $side $rows_y1] \
   [list M9 $columns_x0 0 $columns_x1 [expr {$columns_y0 - $stop}]] \
-  [list M9 $columns_x0 [expr {$columns_y1 + $stop}] $columns_x1 $side] \
   [list M7 $columns_x0 0 $columns_x1 $rows_y0] \
   [list M7 $columns_x0 $rows_y1 $columns_x1 $side]]]
 define_pdn_grid -name window -voltage_domains CORE
@@ -330,7 +342,7 @@ foreach net_name {VDD VSS} offset [list $track_offset [expr {-$track_offset}]] {
 add_pdn_connect -grid window -layers {M7 M8}
 add_pdn_connect -grid window -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name window_partition -macro -instances [$vport getName] -voltage_domains CORE
-add_pdn_connect -grid window_partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid window_partition -layers {M6 M7} -cut_pitch {0.08 0.08}
 define_pdn_grid -existing
 add_pdn_connect -grid existing_grid -layers {M7 M8}
 add_pdn_connect -grid existing_grid -layers {M8 M9} -cut_pitch 0.114

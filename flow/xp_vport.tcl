@@ -35,10 +35,10 @@ set bond_transmit {z_tx_flit z_tx_vc z_tx_valid z_tx_credit}
 # The 654 bond nets leave 22 of the 676 sites free for the tile's supply terminals. Each is given here as
 # {row column} in the west half, counted from the south-west site, and its mirror site in the east half is free too.
 set bond_free_sites {
-  {2 5} {2 9}
-  {9 1} {9 5} {9 9}
-  {16 1} {16 5} {16 9}
-  {23 1} {23 5} {23 9}
+  {2 12} {5 12} {6 5}
+  {8 12} {11 12} {12 5}
+  {14 12} {17 12} {19 5}
+  {20 12} {23 12}
 }
 
 # SCAN

@@ -94,23 +94,23 @@ to = ["u_regs.prdata"]
 reason = "snapshot counts change only in a snapshot handshake, which has completed before the APB can read them; the bench's error_counts run reads them after each snapshot"
 
 # POWER FEEDS
-# Written by scripts/power_sources.py from build/xp_top/tile_pdn.def: one feed point a rail every 20 um on the
-# tile's M9 straps beyond the bond window, and each supply terminal in the window.
+# Written by scripts/power_sources.py from build/xp_top/tile_pdn.def: a lattice of feed points at 20 um in both
+# directions on the M9 straps outside the bond window, and each supply terminal in the window.
 [power]
 sources.VDD = [
-  ["M9", 6.485, 10.000],
-  ["M9", 6.485, 30.000],
-  ["M9", 6.485, 50.000],
-  ["M9", 6.485, 70.000],
-  ["M9", 6.485, 90.000],
-  ["M9", 6.485, 110.000],
-  ["M9", 6.485, 130.000],
-  ["M9", 6.485, 150.000],
-  ["M9", 6.485, 170.000],
-  ["M9", 6.485, 190.000],
-  ["M9", 6.485, 210.000],
-  ["M9", 6.485, 230.000],
-  ["M9", 6.485, 250.000],
+  ["M9", 12.485, 10.000],
+  ["M9", 12.485, 30.000],
+  ["M9", 12.485, 50.000],
+  ["M9", 12.485, 70.000],
+  ["M9", 12.485, 90.000],
+  ["M9", 12.485, 110.000],
+  ["M9", 12.485, 130.000],
+  ["M9", 12.485, 150.000],
+  ["M9", 12.485, 170.000],
+  ["M9", 12.485, 190.000],
+  ["M9", 12.485, 210.000],
+  ["M9", 12.485, 230.000],
+  ["M9", 12.485, 250.000],
   ["M9", 30.485, 10.000],
   ["M9", 30.485, 30.000],
   ["M9", 30.485, 50.000],
@@ -124,48 +124,65 @@ sources.VDD = [
   ["M9", 30.485, 210.000],
   ["M9", 30.485, 230.000],
   ["M9", 30.485, 250.000],
-  ["M9", 54.485, 10.000],
-  ["M9", 54.485, 30.000],
-  ["M9", 54.485, 50.000],
-  ["M9", 54.485, 70.000],
-  ["M9", 54.485, 90.000],
-  ["M9", 54.485, 110.000],
-  ["M9", 54.485, 130.000],
-  ["M9", 54.485, 150.000],
-  ["M9", 54.485, 170.000],
-  ["M9", 54.485, 190.000],
-  ["M9", 54.485, 210.000],
-  ["M9", 54.485, 230.000],
-  ["M9", 54.485, 250.000],
-  ["M9", 78.485, 10.000],
-  ["M9", 78.485, 30.000],
-  ["M9", 78.485, 50.000],
-  ["M9", 78.485, 70.000],
-  ["M9", 78.485, 90.000],
-  ["M9", 78.485, 110.000],
-  ["M9", 78.485, 130.000],
-  ["M9", 78.485, 150.000],
-  ["M9", 78.485, 170.000],
-  ["M9", 78.485, 190.000],
-  ["M9", 78.485, 210.000],
-  ["M9", 78.485, 230.000],
-  ["M9", 78.485, 250.000],
-  ["M9", 102.485, 10.000],
-  ["M9", 102.485, 30.000],
-  ["M9", 102.485, 50.000],
-  ["M9", 102.485, 70.000],
-  ["M9", 102.485, 90.000],
-  ["M9", 102.485, 110.000],
-  ["M9", 102.485, 130.000],
-  ["M9", 102.485, 150.000],
-  ["M9", 126.485, 10.000],
-  ["M9", 126.485, 30.000],
-  ["M9", 126.485, 50.000],
-  ["M9", 126.485, 70.000],
-  ["M9", 126.485, 90.000],
-  ["M9", 126.485, 110.000],
-  ["M9", 126.485, 130.000],
-  ["M9", 126.485, 150.000],
+  ["M9", 48.485, 10.000],
+  ["M9", 48.485, 30.000],
+  ["M9", 48.485, 50.000],
+  ["M9", 48.485, 70.000],
+  ["M9", 48.485, 90.000],
+  ["M9", 48.485, 110.000],
+  ["M9", 48.485, 130.000],
+  ["M9", 48.485, 150.000],
+  ["M9", 48.485, 170.000],
+  ["M9", 48.485, 190.000],
+  ["M9", 48.485, 210.000],
+  ["M9", 48.485, 230.000],
+  ["M9", 48.485, 250.000],
+  ["M9", 72.485, 10.000],
+  ["M9", 72.485, 30.000],
+  ["M9", 72.485, 50.000],
+  ["M9", 72.485, 70.000],
+  ["M9", 72.485, 90.000],
+  ["M9", 72.485, 110.000],
+  ["M9", 72.485, 130.000],
+  ["M9", 72.485, 150.000],
+  ["M9", 72.485, 170.000],
+  ["M9", 72.485, 190.000],
+  ["M9", 72.485, 210.000],
+  ["M9", 72.485, 230.000],
+  ["M9", 72.485, 250.000],
+  ["M9", 90.485, 10.000],
+  ["M9", 90.485, 30.000],
+  ["M9", 90.485, 50.000],
+  ["M9", 90.485, 70.000],
+  ["M9", 90.485, 90.000],
+  ["M9", 90.485, 110.000],
+  ["M9", 90.485, 130.000],
+  ["M9", 90.485, 150.000],
+  ["M9", 90.485, 170.000],
+  ["M9", 90.485, 190.000],
+  ["M9", 90.485, 210.000],
+  ["M9", 90.485, 230.000],
+  ["M9", 90.485, 250.000],
+  ["M9", 108.485, 10.000],
+  ["M9", 108.485, 30.000],
+  ["M9", 108.485, 50.000],
+  ["M9", 108.485, 70.000],
+  ["M9", 108.485, 90.000],
+  ["M9", 108.485, 110.000],
+  ["M9", 108.485, 130.000],
+  ["M9", 108.485, 150.000],
+  ["M9", 110.055, 250.000],
+  ["M9", 110.055, 175.423],
+  ["M9", 132.485, 10.000],
+  ["M9", 132.485, 30.000],
+  ["M9", 132.485, 50.000],
+  ["M9", 132.485, 70.000],
+  ["M9", 132.485, 90.000],
+  ["M9", 132.485, 110.000],
+  ["M9", 132.485, 130.000],
+  ["M9", 132.485, 150.000],
+  ["M9", 129.255, 250.000],
+  ["M9", 129.255, 175.423],
   ["M9", 150.485, 10.000],
   ["M9", 150.485, 30.000],
   ["M9", 150.485, 50.000],
@@ -174,85 +191,98 @@ sources.VDD = [
   ["M9", 150.485, 110.000],
   ["M9", 150.485, 130.000],
   ["M9", 150.485, 150.000],
-  ["M9", 174.485, 10.000],
-  ["M9", 174.485, 30.000],
-  ["M9", 174.485, 50.000],
-  ["M9", 174.485, 70.000],
-  ["M9", 174.485, 90.000],
-  ["M9", 174.485, 110.000],
-  ["M9", 174.485, 130.000],
-  ["M9", 174.485, 150.000],
-  ["M9", 174.485, 170.000],
-  ["M9", 174.485, 190.000],
-  ["M9", 174.485, 210.000],
-  ["M9", 174.485, 230.000],
-  ["M9", 174.485, 250.000],
-  ["M9", 198.485, 10.000],
-  ["M9", 198.485, 30.000],
-  ["M9", 198.485, 50.000],
-  ["M9", 198.485, 70.000],
-  ["M9", 198.485, 90.000],
-  ["M9", 198.485, 110.000],
-  ["M9", 198.485, 130.000],
-  ["M9", 198.485, 150.000],
-  ["M9", 198.485, 170.000],
-  ["M9", 198.485, 190.000],
-  ["M9", 198.485, 210.000],
-  ["M9", 198.485, 230.000],
-  ["M9", 198.485, 250.000],
-  ["M9", 222.485, 10.000],
-  ["M9", 222.485, 30.000],
-  ["M9", 222.485, 50.000],
-  ["M9", 222.485, 70.000],
-  ["M9", 222.485, 90.000],
-  ["M9", 222.485, 110.000],
-  ["M9", 222.485, 130.000],
-  ["M9", 222.485, 150.000],
-  ["M9", 222.485, 170.000],
-  ["M9", 222.485, 190.000],
-  ["M9", 222.485, 210.000],
-  ["M9", 222.485, 230.000],
-  ["M9", 222.485, 250.000],
-  ["M9", 246.485, 10.000],
-  ["M9", 246.485, 30.000],
-  ["M9", 246.485, 50.000],
-  ["M9", 246.485, 70.000],
-  ["M9", 246.485, 90.000],
-  ["M9", 246.485, 110.000],
-  ["M9", 246.485, 130.000],
-  ["M9", 246.485, 150.000],
-  ["M9", 246.485, 170.000],
-  ["M9", 246.485, 190.000],
-  ["M9", 246.485, 210.000],
-  ["M9", 246.485, 230.000],
-  ["M9", 246.485, 250.000],
-  ["M7", 113.085, 186.573],
-  ["M7", 149.085, 186.573],
-  ["M7", 103.485, 203.373],
-  ["M7", 158.685, 203.373],
-  ["M7", 122.685, 203.373],
-  ["M7", 139.485, 203.373],
-  ["M7", 113.085, 220.173],
-  ["M7", 149.085, 220.173],
-  ["M7", 103.485, 236.973],
-  ["M7", 158.685, 236.973],
-  ["M7", 122.685, 236.973],
-  ["M7", 139.485, 236.973],
+  ["M9", 150.855, 250.000],
+  ["M9", 150.855, 175.423],
+  ["M9", 168.485, 10.000],
+  ["M9", 168.485, 30.000],
+  ["M9", 168.485, 50.000],
+  ["M9", 168.485, 70.000],
+  ["M9", 168.485, 90.000],
+  ["M9", 168.485, 110.000],
+  ["M9", 168.485, 130.000],
+  ["M9", 168.485, 150.000],
+  ["M9", 168.485, 170.000],
+  ["M9", 168.485, 190.000],
+  ["M9", 168.485, 210.000],
+  ["M9", 168.485, 230.000],
+  ["M9", 168.485, 250.000],
+  ["M9", 192.485, 10.000],
+  ["M9", 192.485, 30.000],
+  ["M9", 192.485, 50.000],
+  ["M9", 192.485, 70.000],
+  ["M9", 192.485, 90.000],
+  ["M9", 192.485, 110.000],
+  ["M9", 192.485, 130.000],
+  ["M9", 192.485, 150.000],
+  ["M9", 192.485, 170.000],
+  ["M9", 192.485, 190.000],
+  ["M9", 192.485, 210.000],
+  ["M9", 192.485, 230.000],
+  ["M9", 192.485, 250.000],
+  ["M9", 210.485, 10.000],
+  ["M9", 210.485, 30.000],
+  ["M9", 210.485, 50.000],
+  ["M9", 210.485, 70.000],
+  ["M9", 210.485, 90.000],
+  ["M9", 210.485, 110.000],
+  ["M9", 210.485, 130.000],
+  ["M9", 210.485, 150.000],
+  ["M9", 210.485, 170.000],
+  ["M9", 210.485, 190.000],
+  ["M9", 210.485, 210.000],
+  ["M9", 210.485, 230.000],
+  ["M9", 210.485, 250.000],
+  ["M9", 228.485, 10.000],
+  ["M9", 228.485, 30.000],
+  ["M9", 228.485, 50.000],
+  ["M9", 228.485, 70.000],
+  ["M9", 228.485, 90.000],
+  ["M9", 228.485, 110.000],
+  ["M9", 228.485, 130.000],
+  ["M9", 228.485, 150.000],
+  ["M9", 228.485, 170.000],
+  ["M9", 228.485, 190.000],
+  ["M9", 228.485, 210.000],
+  ["M9", 228.485, 230.000],
+  ["M9", 228.485, 250.000],
+  ["M9", 252.485, 10.000],
+  ["M9", 252.485, 30.000],
+  ["M9", 252.485, 50.000],
+  ["M9", 252.485, 70.000],
+  ["M9", 252.485, 90.000],
+  ["M9", 252.485, 110.000],
+  ["M9", 252.485, 130.000],
+  ["M9", 252.485, 150.000],
+  ["M9", 252.485, 170.000],
+  ["M9", 252.485, 190.000],
+  ["M9", 252.485, 210.000],
+  ["M9", 252.485, 230.000],
+  ["M9", 252.485, 250.000],
+  ["M7", 129.885, 186.573],
+  ["M7", 132.285, 186.573],
+  ["M7", 129.885, 200.973],
+  ["M7", 132.285, 200.973],
+  ["M7", 113.085, 210.573],
+  ["M7", 149.085, 210.573],
+  ["M7", 129.885, 215.373],
+  ["M7", 132.285, 215.373],
+  ["M7", 129.885, 229.773],
+  ["M7", 132.285, 229.773],
 ]
 sources.VSS = [
-  ["M9", 3.685, 10.000],
-  ["M9", 3.685, 30.000],
-  ["M9", 3.685, 50.000],
-  ["M9", 3.685, 70.000],
-  ["M9", 3.685, 90.000],
-  ["M9", 3.685, 110.000],
-  ["M9", 3.685, 130.000],
-  ["M9", 3.685, 150.000],
-  ["M9", 3.685, 170.000],
-  ["M9", 3.685, 190.000],
-  ["M9", 3.685, 210.000],
-  ["M9", 3.685, 230.000],
-  ["M9", 3.685, 250.000],
+  ["M9", 9.685, 10.000],
+  ["M9", 9.685, 30.000],
+  ["M9", 9.685, 50.000],
+  ["M9", 9.685, 70.000],
+  ["M9", 9.685, 90.000],
+  ["M9", 9.685, 110.000],
+  ["M9", 9.685, 130.000],
+  ["M9", 9.685, 150.000],
+  ["M9", 9.685, 170.000],
+  ["M9", 9.685, 190.000],
+  ["M9", 9.685, 210.000],
+  ["M9", 9.685, 230.000],
+  ["M9", 9.685, 250.000],
   ["M9", 27.685, 10.000],
   ["M9", 27.685, 30.000],
   ["M9", 27.685, 50.000],
@@ -279,31 +309,52 @@ sources.VSS = [
   ["M9", 51.685, 210.000],
   ["M9", 51.685, 230.000],
   ["M9", 51.685, 250.000],
-  ["M9", 75.685, 10.000],
-  ["M9", 75.685, 30.000],
-  ["M9", 75.685, 50.000],
-  ["M9", 75.685, 70.000],
-  ["M9", 75.685, 90.000],
-  ["M9", 75.685, 110.000],
-  ["M9", 75.685, 130.000],
-  ["M9", 75.685, 150.000],
-  ["M9", 75.685, 170.000],
-  ["M9", 75.685, 190.000],
-  ["M9", 75.685, 210.000],
-  ["M9", 75.685, 230.000],
-  ["M9", 75.685, 250.000],
-  ["M9", 99.315, 190.000],
-  ["M9", 99.315, 210.000],
-  ["M9", 99.315, 230.000],
-  ["M9", 99.315, 250.000],
-  ["M9", 123.685, 10.000],
-  ["M9", 123.685, 30.000],
-  ["M9", 123.685, 50.000],
-  ["M9", 123.685, 70.000],
-  ["M9", 123.685, 90.000],
-  ["M9", 123.685, 110.000],
-  ["M9", 123.685, 130.000],
-  ["M9", 123.685, 150.000],
+  ["M9", 69.685, 10.000],
+  ["M9", 69.685, 30.000],
+  ["M9", 69.685, 50.000],
+  ["M9", 69.685, 70.000],
+  ["M9", 69.685, 90.000],
+  ["M9", 69.685, 110.000],
+  ["M9", 69.685, 130.000],
+  ["M9", 69.685, 150.000],
+  ["M9", 69.685, 170.000],
+  ["M9", 69.685, 190.000],
+  ["M9", 69.685, 210.000],
+  ["M9", 69.685, 230.000],
+  ["M9", 69.685, 250.000],
+  ["M9", 87.685, 10.000],
+  ["M9", 87.685, 30.000],
+  ["M9", 87.685, 50.000],
+  ["M9", 87.685, 70.000],
+  ["M9", 87.685, 90.000],
+  ["M9", 87.685, 110.000],
+  ["M9", 87.685, 130.000],
+  ["M9", 87.685, 150.000],
+  ["M9", 87.685, 170.000],
+  ["M9", 87.685, 190.000],
+  ["M9", 87.685, 210.000],
+  ["M9", 87.685, 230.000],
+  ["M9", 87.685, 250.000],
+  ["M9", 111.685, 10.000],
+  ["M9", 111.685, 30.000],
+  ["M9", 111.685, 50.000],
+  ["M9", 111.685, 70.000],
+  ["M9", 111.685, 90.000],
+  ["M9", 111.685, 110.000],
+  ["M9", 111.685, 130.000],
+  ["M9", 111.685, 150.000],
+  ["M9", 108.915, 250.000],
+  ["M9", 108.915, 177.023],
+  ["M9", 129.685, 10.000],
+  ["M9", 129.685, 30.000],
+  ["M9", 129.685, 50.000],
+  ["M9", 129.685, 70.000],
+  ["M9", 129.685, 90.000],
+  ["M9", 129.685, 110.000],
+  ["M9", 129.685, 130.000],
+  ["M9", 129.685, 150.000],
+  ["M9", 130.515, 250.000],
+  ["M9", 130.515, 177.023],
   ["M9", 147.685, 10.000],
   ["M9", 147.685, 30.000],
   ["M9", 147.685, 50.000],
@@ -312,6 +363,8 @@ sources.VSS = [
   ["M9", 147.685, 110.000],
   ["M9", 147.685, 130.000],
   ["M9", 147.685, 150.000],
+  ["M9", 149.715, 250.000],
+  ["M9", 149.715, 177.023],
   ["M9", 171.685, 10.000],
   ["M9", 171.685, 30.000],
   ["M9", 171.685, 50.000],
@@ -325,53 +378,68 @@ sources.VSS = [
   ["M9", 171.685, 210.000],
   ["M9", 171.685, 230.000],
   ["M9", 171.685, 250.000],
-  ["M9", 195.685, 10.000],
-  ["M9", 195.685, 30.000],
-  ["M9", 195.685, 50.000],
-  ["M9", 195.685, 70.000],
-  ["M9", 195.685, 90.000],
-  ["M9", 195.685, 110.000],
-  ["M9", 195.685, 130.000],
-  ["M9", 195.685, 150.000],
-  ["M9", 195.685, 170.000],
-  ["M9", 195.685, 190.000],
-  ["M9", 195.685, 210.000],
-  ["M9", 195.685, 230.000],
-  ["M9", 195.685, 250.000],
-  ["M9", 219.685, 10.000],
-  ["M9", 219.685, 30.000],
-  ["M9", 219.685, 50.000],
-  ["M9", 219.685, 70.000],
-  ["M9", 219.685, 90.000],
-  ["M9", 219.685, 110.000],
-  ["M9", 219.685, 130.000],
-  ["M9", 219.685, 150.000],
-  ["M9", 219.685, 170.000],
-  ["M9", 219.685, 190.000],
-  ["M9", 219.685, 210.000],
-  ["M9", 219.685, 230.000],
-  ["M9", 219.685, 250.000],
-  ["M9", 243.685, 10.000],
-  ["M9", 243.685, 30.000],
-  ["M9", 243.685, 50.000],
-  ["M9", 243.685, 70.000],
-  ["M9", 243.685, 90.000],
-  ["M9", 243.685, 110.000],
-  ["M9", 243.685, 130.000],
-  ["M9", 243.685, 150.000],
-  ["M9", 243.685, 170.000],
-  ["M9", 243.685, 190.000],
-  ["M9", 243.685, 210.000],
-  ["M9", 243.685, 230.000],
-  ["M9", 243.685, 250.000],
-  ["M7", 122.685, 186.573],
-  ["M7", 139.485, 186.573],
-  ["M7", 113.085, 203.373],
-  ["M7", 149.085, 203.373],
-  ["M7", 103.485, 220.173],
-  ["M7", 158.685, 220.173],
-  ["M7", 122.685, 220.173],
-  ["M7", 139.485, 220.173],
-  ["M7", 113.085, 236.973],
-  ["M7", 149.085, 236.973],
+  ["M9", 189.685, 10.000],
+  ["M9", 189.685, 30.000],
+  ["M9", 189.685, 50.000],
+  ["M9", 189.685, 70.000],
+  ["M9", 189.685, 90.000],
+  ["M9", 189.685, 110.000],
+  ["M9", 189.685, 130.000],
+  ["M9", 189.685, 150.000],
+  ["M9", 189.685, 170.000],
+  ["M9", 189.685, 190.000],
+  ["M9", 189.685, 210.000],
+  ["M9", 189.685, 230.000],
+  ["M9", 189.685, 250.000],
+  ["M9", 207.685, 10.000],
+  ["M9", 207.685, 30.000],
+  ["M9", 207.685, 50.000],
+  ["M9", 207.685, 70.000],
+  ["M9", 207.685, 90.000],
+  ["M9", 207.685, 110.000],
+  ["M9", 207.685, 130.000],
+  ["M9", 207.685, 150.000],
+  ["M9", 207.685, 170.000],
+  ["M9", 207.685, 190.000],
+  ["M9", 207.685, 210.000],
+  ["M9", 207.685, 230.000],
+  ["M9", 207.685, 250.000],
+  ["M9", 231.685, 10.000],
+  ["M9", 231.685, 30.000],
+  ["M9", 231.685, 50.000],
+  ["M9", 231.685, 70.000],
+  ["M9", 231.685, 90.000],
+  ["M9", 231.685, 110.000],
+  ["M9", 231.685, 130.000],
+  ["M9", 231.685, 150.000],
+  ["M9", 231.685, 170.000],
+  ["M9", 231.685, 190.000],
+  ["M9", 231.685, 210.000],
+  ["M9", 231.685, 230.000],
+  ["M9", 231.685, 250.000],
+  ["M9", 249.685, 10.000],
+  ["M9", 249.685, 30.000],
+  ["M9", 249.685, 50.000],
+  ["M9", 249.685, 70.000],
+  ["M9", 249.685, 90.000],
+  ["M9", 249.685, 110.000],
+  ["M9", 249.685, 130.000],
+  ["M9", 249.685, 150.000],
+  ["M9", 249.685, 170.000],
+  ["M9", 249.685, 190.000],
+  ["M9", 249.685, 210.000],
+  ["M9", 249.685, 230.000],
+  ["M9", 249.685, 250.000],
+  ["M7", 129.885, 193.773],
+  ["M7", 132.285, 193.773],
+  ["M7", 113.085, 196.173],
+  ["M7", 149.085, 196.173],
+  ["M7", 129.885, 208.173],
+  ["M7", 132.285, 208.173],
+  ["M7", 129.885, 222.573],
+  ["M7", 132.285, 222.573],
+  ["M7", 113.085, 227.373],
+  ["M7", 149.085, 227.373],
+  ["M7", 129.885, 236.973],
+  ["M7", 132.285, 236.973],
 ]

@@ -1,0 +1,95 @@
+The tile's sixth grid
+=====================
+
+Release 1.2 (layout of commit ``77ca80d``) left the tile's static drop at
+2.57% on VDD and 2.43% on VSS at ``u_vport``'s centre, 9.6 to 13.1 mV at
+the ``xp_port`` centres and 13.2 to 14.1 mV in the north strip, against the
+top's 1.5% share (10.5 mV). Sign-off's IR tables of that release and four
+probes of its feed points showed three causes, each fixed here.
+
+* The feed points stood on the tile mesh's 1.8 um M9 straps alone, on
+  columns 24 um apart from the west edge, and none over the window's band
+  north of the window. The east partitions' centres lay 0.8 um from a
+  column and the west ones 10 to 14 um, which is why ``u_port_n`` and
+  ``u_port_w`` read 2.5 to 3 mV more than the east pair; the north strip's
+  M8 straps were fed from columns 25 um and more away. VSS had feed
+  points on the window's westmost strap, VDD none.
+* Each ``xp_port`` VDD pin handed 3.5 to 4.9 mA to its spine through one
+  V6 array of 6 cuts (about 1.4 ohm): 58.6 of the 75 mA of ``u_port_n``
+  passed 17 such arrays. The cut pitch of 0.34 um across the 0.544 um
+  strap left two columns of cuts.
+* The supply terminals stood 8.4 um and more east and west of the window's
+  centre line, on which the analysis draws all of ``xp_vport``'s current.
+
+Probes
+------
+
+Sign-off's own IR check (``--only levels,power,ir``) on the routed tile of
+``77ca80d`` in the release 1.2 build, with scratch copies of the tile's
+configuration whose feed points were changed; the layout was not. The
+supply terminals of P3 and P4 are stood for by a 0.416 um feed square on
+their rail's M8 strap in the row gap beside each site. Worst drop in mV,
+VDD / VSS.
+
+====  ==========================================  ===========  ===========  ===========
+run   feed points                                 ``u_vport``  ``xp_port``  north strip
+====  ==========================================  ===========  ===========  ===========
+R1.2  as released                                 18.0 / 17.0  12.5 / 13.1  13.2 / 14.1
+P1    R1.2 and five points at y = 250 um on the   16.5 / 16.3  12.5 / 13.1  12.5 / 13.9
+      window's M9 straps north of the window
+P2    a 20 um lattice both ways, on the nearest   15.6 / 16.6  11.5 / 12.9  11.6 / 13.4
+      strap within 5 um, window straps counted
+      beyond the window
+P3    P2, supply pairs on the centre columns in   10.4 / 11.1  11.5 / 12.9  11.5 / 13.0
+      rows 3, 11, 19 (VDD) and 7, 15, 23 (VSS),
+      on columns 5 and 20 in rows 7, 15, 23
+      (VDD) and 11, 19 (VSS)
+P4    P2, the bond map taken here (plan, Bond     9.8 / 9.8    11.5 / 12.9  11.5 / 12.9
+      sites)
+====  ==========================================  ===========  ===========  ===========
+
+The tile's own cells outside the strip read 8.7 / 9.7 mV from P2 on.
+
+Changes
+-------
+
+* ``scripts/power_sources.py`` writes the lattice of P2: points every 20 um
+  in both directions from 10 um off the die's south-west corner, each on
+  the nearest M9 strap of its rail within 5 um, outside the window, and
+  one point at the middle of any piece of strap beyond the window that no
+  lattice row crosses (the window's straps south of the window).
+* The V6 arrays where the tile's M7 straps cross M6 take cuts at 0.08 um
+  in both directions: 21 cuts in each 0.544 by 0.288 um crossing, on the
+  partitions' pins, the spines and the strip feeds.
+* The window's M9 straps run north across the strip to the die's edge,
+  where the tile had short M9 pieces on VDD and none on VSS.
+* The bond map of P4: ``xp_vport`` leaves the sites of the plan's table
+  free, and the tile gives each free pair the rail of its table
+  (``supply_sites``), stopping if a free pair has none.
+* The ECO stage routes again the signal nets of every router marker that
+  the route stage left besides the bond terminals', with the nets of the
+  cells within 2 um, for up to five rounds. The first build of these
+  changes (bond map of P3) kept 6 markers among the north link's nets in
+  the strip after the routed repair, which took back every route that it
+  tried; one round took them to 814 and the next to none.
+
+Two faults of the flow met on the way
+-------------------------------------
+
+* The partitions' route stage wrote the level's final database, DEF and
+  netlist, which the ECO stage then replaces. When a change to the route
+  script left the route as it was, the stamps judged the ECO stage up to
+  date, and the final files were the route stage's, without the ECO's
+  repairs: ``xp_port``'s final DEF changed although its route had not.
+  The route stage now writes only its own stage files. A clean build was
+  never affected.
+* ``xp_vport`` rebuilt with the new bond map failed sign-off's slew item
+  at SS in both modes: ``rebuffer2``, an ``INVx1`` on the scan enable,
+  drove twelve ``INVx3`` at 340 ps (limit 320 ps). The functional
+  constraints hold ``scan_en`` low, so the repairs took its nets as
+  constant and left them, and the layout tool read 24 ps there; neither a
+  slew margin at the route stage nor one in the ECO's repair changed it.
+  The route stage now repairs the enable's nets once more with
+  ``scan_en`` left open where the level asks for it (``xp_vport``), which
+  made ``rebuffer2`` an ``INVx8``. ``xp_port``'s layout is unchanged (the
+  same final DEF as release 1.2).
