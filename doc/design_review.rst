@@ -309,7 +309,7 @@ were changed and reviewed again from the requirements and the changed plan.
        the openings over the terminals, carry it there: 18.0 mV (2.57%)
        on VDD and 17.0 mV (2.43%) on VSS, unchanged by the mesh around the
        window.
-     - blocks sign-off (open)
+     - blocks sign-off (open: 12.1 and 12.2 mV on the sixth grid)
      - A sheet of one rail per layer over the window breaks the wide-metal
        spacing at its openings, so the bond map's supply sites were moved
        instead: eight pairs on the window's two centre columns, the rails

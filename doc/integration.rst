@@ -488,24 +488,28 @@ file                   contents
 Open limits
 -----------
 
-Figures of commit ``77ca80d`` (2026-12-23, whole sign-off runs of every
-level in the working build; the partitions' layouts are those of release
-1.1).
+Figures of commit ``a837dd4`` (2026-12-23, whole sign-off runs of the
+tile and ``xp_vport`` in the working build; ``xp_port``'s layout is that of
+release 1.2).
 
-* The tile's static drop is 2.57% on VDD and 2.43% on VSS, both at
+* The tile's static drop is 1.72% on VDD and 1.74% on VSS, both at
   ``u_vport``'s centre, against its 1.5% share, with the feed points given
-  under `Power grid`_ (6.79% and 7.12% in release 1.1). Sign-off's analysis
-  draws all of ``xp_vport``'s current from the bond window's centre line,
-  which the window's straps reach only across the terminal openings. The
-  ``xp_port`` centres read 9.6 to 13.1 mV and the tile's own cells up to
-  13.2 mV (VDD) and 14.1 mV (VSS) in the north strip, and elsewhere 9.1 mV
-  (VDD) and 10.6 mV (VSS).
-  The partitions' own drops are 0.69% and 0.53%. See the run record "The
-  tile's fourth grid".
+  under `Power grid`_ (2.57% and 2.43% in release 1.2). Sign-off's
+  analysis draws all of ``xp_vport``'s current from the bond window's
+  centre line, beside which the supply terminals stand, each feeding
+  through its own via array and M8 patch. The ``xp_port`` centres read up
+  to 8.3 mV (VDD) and 11.2 mV (VSS), the north strip 10.2 and 11.0 mV and
+  the tile's other cells 8.3 and 10.1 mV. The partitions' own drops are
+  0.69% and 0.53%, and the worst sums with the tile's at the same place
+  are 2.25% (VDD) and 2.29% (VSS) against the 2.5% per rail. See the run
+  record "The tile's sixth grid".
+* Flat timing misses setup at SS by 2.7 ps at ``s_tx_flit[257]``, from
+  ``u_port_s``, whose clock feed the tile's ECO stage delayed by one
+  buffer.
 * The 654 bond ports fail the sign-off command's port buffer item, which
   counts a hardened block's pin as logic. ``make check-bond`` stands in
   for it.
-* The partitions' grant registers are clocked 31.2 to 35.1 ps after their
+* The partitions' grant registers are clocked 31.2 to 32.1 ps after their
   reference register at SS, against the 30 ps of the clock arrival check.
   They hang one buffer late by design, for the allocator loop.
 * The register file macro has one typical view (25 C, 0.7 V), which every

@@ -93,3 +93,45 @@ Two faults of the flow met on the way
   ``scan_en`` left open where the level asks for it (``xp_vport``), which
   made ``rebuffer2`` an ``INVx8``. ``xp_port``'s layout is unchanged (the
   same final DEF as release 1.2).
+
+Result
+------
+
+Whole sign-off runs on the build of commit ``a837dd4`` (THREADS=4,
+2026-12-23): ``xp_vport`` with ``--record`` in a working tree of the same
+commit (SIGNOFF PASS, 27 passed; setup +5.0 ps, hold +8.5 ps, 54.6 mW; its
+lock item, not applicable there, passed in a run of its own in the project
+folder), ``xp_port`` unchanged since release 1.2 (its final DEF is the same
+file), and the tile with ``--record`` (SIGNOFF OPEN, 27 passed; ir and
+electrical open). Worst static drop of the tile in mV, from sign-off's IR
+tables (VDD / VSS):
+
+======================  ===========  ===========
+place                   ``77ca80d``  ``a837dd4``
+======================  ===========  ===========
+``u_vport``'s centre    18.0 / 17.0  12.1 / 12.2
+``xp_port`` centres     12.5 / 13.1  8.3 / 11.2
+north strip             13.2 / 14.1  10.2 / 11.0
+tile's other cells      9.1 / 10.6   8.3 / 10.1
+======================  ===========  ===========
+
+* The top's share is still missed: 1.72% on VDD and 1.74% on VSS, both at
+  ``u_vport``'s centre. Added to the partitions' own drop at the same
+  place (``make ir-combined``), the worst is 2.25% on VDD and 2.29% on
+  VSS, under the requirement's 2.5% per rail.
+* ``u_vport`` read 12.1 mV, not the 9.8 mV of probe P4, because P4 fed
+  each supply terminal on its M8 strap. In the layout each terminal
+  feeds through its V7 array and a 0.416 um M8 patch, about 4 mV at the
+  4.5 mA that each carries (the current table: 4.48 mA from the VDD
+  terminal at 129.885, 215.165 um).
+* The VSS drop at the ``xp_port`` centres (11.2 mV at ``u_port_w``) stays
+  2.9 mV above VDD's: the VSS feed points on the lattice stand 11 to 14 um
+  east and west of the partitions' centre lines, the VDD ones 7 to 11 um.
+* Setup +10.2 ps and hold +8.5 ps at sign-off, 313.6 mW; routing, DRC,
+  LVS and every other item pass. Flat timing (``make own-checks``) misses
+  setup at SS by 2.7 ps at one output, ``s_tx_flit[257]`` from
+  ``u_port_s``, whose clock the ECO's feed balance set 13.5 ps later (one
+  delay buffer for a 4.1 ps shortfall); the next endpoint has +0.8 ps.
+  Hold passes in both modes. The clock arrival check fails on the grant
+  registers alone, as before (31.2 to 32.1 ps). Reports in
+  ``runs/flat/sixth_grid_*.rst``.

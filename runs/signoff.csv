@@ -17,31 +17,31 @@ xp_port,wire_length_um,144172
 xp_top,bench_cycles,4075
 xp_top,bench_latency_cycles,4
 xp_top,bench_port_gbps,360.04
-xp_top,cell_area_um2,8360.84
+xp_top,cell_area_um2,8161.08
 xp_top,core_area_um2,68733.1
 xp_top,die_area_um2,68733.1
 xp_top,excepted_endpoints,5100
 xp_top,exceptions,12
-xp_top,hold_slack_ns,0.004788
+xp_top,hold_slack_ns,0.008538
 xp_top,max_delays_ns,10.8888
 xp_top,period_ns,0.8888
-xp_top,power_mw,313.99
-xp_top,setup_slack_ns,0.016793
+xp_top,power_mw,313.559
+xp_top,setup_slack_ns,0.010208
 xp_top,synth_cells,29242
 xp_top,timed_endpoints,43826
-xp_top,wire_length_um,1.3511e+06
+xp_top,wire_length_um,1.35791e+06
 xp_vport,bench_cycles,4075
 xp_vport,bench_latency_cycles,4
 xp_vport,bench_port_gbps,360.04
-xp_vport,cell_area_um2,3533.19
+xp_vport,cell_area_um2,3543.74
 xp_vport,core_area_um2,8535.9
 xp_vport,die_area_um2,8939.71
 xp_vport,excepted_endpoints,0
 xp_vport,exceptions,3
-xp_vport,hold_slack_ns,0.005264
+xp_vport,hold_slack_ns,0.008507
 xp_vport,period_ns,0.8888
-xp_vport,power_mw,54.4082
+xp_vport,power_mw,54.5842
 xp_vport,setup_slack_ns,0.005048
 xp_vport,synth_cells,18390
 xp_vport,timed_endpoints,21662
-xp_vport,wire_length_um,168629
+xp_vport,wire_length_um,171180
