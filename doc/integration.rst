@@ -176,11 +176,11 @@ M9      VDD   1.8         x = 6.485 + 6k       y = 2.273 to 262.073
   In the middle third M7 is kept for the north link from the south edge
   of ``u_vport`` northward, so the pairs there end at y = 164.9 um.
 * Over the centre line of each ``xp_port`` (x = 40.446 and 221.688 um) a
-  spine takes the place of the tile pair nearest it: a VDD strap on the
-  centre line between two VSS straps 0.744 um from it, over the whole
-  height of the tile. Sign-off's drop analysis draws a partition's
-  current from the middle of each of its M6 pins, which the spine's VDD
-  strap crosses directly.
+  spine of four straps, VDD, VSS, VDD and VSS from west to east, 0.744 um
+  apart and centred on that line, takes the place of the tile pairs
+  nearest it, over the whole height of the tile. Sign-off's drop analysis
+  draws a partition's current from the middle of each of its M6 pins, and
+  each rail has a strap 0.372 um from that middle.
 * ``u_vport`` is reached by the pairs at its ends (VSS at x = 84.848 and
   175.578 um), by one more pair in the channel west of it (VDD at
   x = 81.808 um, VSS at 82.448 um, from y = 164.6 um north) and by the
@@ -231,8 +231,9 @@ M7      VSS   0.032       x = 100.688 + 2.4k   y = 179.715 to 242.925
   vias included, enters a 0.576 um square (the terminal and 0.08 um on
   each side). The grid stage checks this and fails otherwise.
 * Each of the 22 supply terminals is an M7 square of its rail on its site.
-  An M8 patch of the terminal's width joins it to its rail's strap in the
-  nearer row gap, VDD to the gap below and VSS to the gap above.
+  An M8 patch 1.2 um wide, centred on the terminal, joins it to its
+  rail's strap in the nearer row gap, VDD to the gap below and VSS to the
+  gap above.
 
 Via stacks
 ~~~~~~~~~~
@@ -245,9 +246,9 @@ cuts, by the lower layer and by whether the via lies in the bond window.
 layers      where                                   VDD vias (cuts)      VSS vias (cuts)
 ==========  ======================================  ===================  ===================
 M6 to M7    window: tracks on ``xp_vport``'s M6     729 (2,187)          729 (2,187)
-M6 to M7    tile: straps, spines and strip feeds    510 (10,710)         609 (12,789)
+M6 to M7    tile: straps, spines and strip feeds    510 (10,710)         527 (11,067)
 M7 to M8    window: tracks and supply terminals     739 (6,082)          741 (6,132)
-M7 to M8    tile                                    574 (91,973)         661 (106,421)
+M7 to M8    tile                                    574 (91,973)         575 (92,575)
 M8 to M9    window                                  729 (21,870)         729 (21,870)
 M8 to M9    tile                                    1,838 (442,016)      1,780 (429,760)
 ==========  ======================================  ===================  ===================
@@ -255,8 +256,8 @@ M8 to M9    tile                                    1,838 (442,016)      1,780 (
 * Over the window a rail has a via at every crossing of its M9 and M8
   straps, of its M8 straps and M7 tracks, and of its M7 tracks and
   ``xp_vport``'s M6 straps, 27 x 27 of each.
-* Each ``xp_port`` is joined by 64 VDD vias on 4 M7 straps and 80 VSS vias
-  on 5 (the spine gives VSS one strap more), and ``u_vport`` by 803 VDD and
+* Each ``xp_port`` is joined by 64 VDD and 64 VSS vias on 4 M7 straps of
+  each rail, and ``u_vport`` by 803 VDD and
   805 VSS vias on 29 M7 straps per rail (its two end straps and the 27
   window tracks). Every M7 strap has a via on each partition pin of its
   rail that it crosses; the grid stage checks this and fails otherwise.

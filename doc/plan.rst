@@ -669,7 +669,10 @@ Since the sixth grid (record "The tile's sixth grid"):
   them;
 * the feed points form a 20 um lattice in both directions (below), and
   the supply terminals stand mostly on the window's centre columns
-  (Bond sites).
+  (Bond sites);
+* each ``xp_port``'s spine is four straps, VDD, VSS, VDD and VSS, centred
+  on the pins' middle, so that each rail has a strap half a step (0.372
+  um) from it, and each supply terminal's M8 patch is 1.2 um wide.
 
 Bond window
 ~~~~~~~~~~~
@@ -693,8 +696,8 @@ integration and is not drawn, so no bond net rises above M7.
 * The M7 pairs of the mesh that land on the ends of ``xp_vport`` are
   placed from its outline with a margin of 1.2 um, so that both straps of
   each pair lie on the partition's M6 pins. Each partition must reach the
-  top through as many M7 straps on VDD as on VSS (the spine's extra VSS
-  strap aside), which the power grid stage checks.
+  top through as many M7 straps on VDD as on VSS, which the power grid
+  stage checks.
 
 Feed points
 ~~~~~~~~~~~

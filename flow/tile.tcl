@@ -207,15 +207,20 @@ proc m7_strap_grid {} {
 # M7 SPINES
 # Sign-off's drop analysis draws each partition's current at the middle of its M6 supply pins, where the tile's
 # pairs stood 8 to 10 um away, so that the pins' own metal carried the whole current (37 of 47.6 mV in release
-# 1.1). Over the centre line of each xp_port a VDD strap runs right over that middle, between two VSS straps
-# m7_spine_spacing from it. Partitions in one column share their spine. Each strap is {net centre}, in microns.
+# 1.1). Over the centre line of each xp_port four straps alternate VDD, VSS, VDD, VSS, m7_spine_spacing apart and
+# centred on that middle, so that each rail has a strap half a step from it on one side and one and a half steps
+# on the other. With a VDD strap right over the middle between two VSS straps, VSS pins carried their current a
+# whole step through M6 and read 2.9 mV more than VDD. Partitions in one column share their spine. Each strap is
+# {net centre}, in microns.
 proc m7_spine_straps {} {
-  set step [expr {$::m7_strap_width + $::m7_spine_spacing}]
+  set half [expr {($::m7_strap_width + $::m7_spine_spacing) / 2}]
   set straps {}
   foreach inst [partition_insts xp_port] {
     lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
     set centre [expr {round(($x0 + $x1) / 2 * 1000) / 1000.0}]
-    lappend straps [list VSS [expr {$centre - $step}]] [list VDD $centre] [list VSS [expr {$centre + $step}]]
+    foreach net_name {VDD VSS VDD VSS} offset {-3 -1 1 3} {
+      lappend straps [list $net_name [expr {round(($centre + $offset * $half) * 1000) / 1000.0}]]
+    }
   }
   lsort -unique -real -index 1 $straps
 }

@@ -354,11 +354,13 @@ foreach obstruction $obstructions {
 
 # SUPPLY TERMINAL METAL
 # Each supply terminal is a pin of its net on the bond layer at the exact site, with metal of the same outline.
-# An M8 patch joins it to its rail's strap in the nearer row gap, VDD to the gap below and VSS to the gap above.
+# An M8 patch wider than the terminal joins it to its rail's strap in the nearer row gap, VDD to the gap below and
+# VSS to the gap above.
 # They are drawn after the window grid, since pdngen cuts its straps round any shape that is already there, and a
 # third run adds their vias.
 set half [expr {$bond_pin_size / 2}]
 set strap_offset [expr {$pair_half - $window_strap_width / 2}]
+set patch_half [expr {$supply_patch_width / 2}]
 set bond_tech_layer [$tech findLayer $bond_layer]
 foreach terminal $supply_terminals {
   lassign $terminal net_name column row
@@ -382,8 +384,8 @@ foreach terminal $supply_terminals {
   } else {
     set patch [list [expr {$y - $half}] [expr {[gap_coordinate $centre_y [expr {$row + 1}]] - $strap_offset}]]
   }
-  odb::dbSBox_create $wire [$tech findLayer M8] {*}[lmap value [list [expr {$x - $half}] [lindex $patch 0] \
-    [expr {$x + $half}] [lindex $patch 1]] {dbu $value}] STRIPE
+  odb::dbSBox_create $wire [$tech findLayer M8] {*}[lmap value [list [expr {$x - $patch_half}] [lindex $patch 0] \
+    [expr {$x + $patch_half}] [lindex $patch 1]] {dbu $value}] STRIPE
 }
 
 # SUPPLY TERMINAL VIAS
@@ -485,8 +487,7 @@ if {$covered} {
 
 # Vias and cuts of each rail by cut layer, in the window and elsewhere, and the M6 vias on each partition. The
 # rails of a partition need not have as many M6 pins, so each must instead be joined by as many M7 straps as the
-# other (the spines' extra VSS strap aside), and every M7 strap must have a via on each pin of its net that it
-# crosses.
+# other, and every M7 strap must have a via on each pin of its net that it crosses.
 set via_counts [dict create]
 set via_points [dict create]
 lassign [list $columns_x0 $rows_y0 $columns_x1 $rows_y1] wx0 wy0 wx1 wy1
@@ -597,7 +598,7 @@ foreach inst [macros] {
   lassign $joined vdd_straps vss_straps
   lappend lines [format "  %-8s VDD %d on %d straps, VSS %d on %d straps, %d crossings without a via" $name \
     $vdd $vdd_straps $vss $vss_straps $missed]
-  # The tile's pairs give both rails one strap each; a spine gives VSS one more.
+  # The tile's pairs and the spines give both rails one strap each.
   set spine_extra 0
   foreach strap [m7_spine_straps] {
     lassign $strap net_name centre

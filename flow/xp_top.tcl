@@ -76,6 +76,7 @@ set window_strap_spacing 0.5            ;# between straps of 0.5 um or more over
 set opening_clearance 0.08              ;# on M8 and M9 round each terminal, for the stack to the bond surface
 set window_track_width 0.032
 set window_track_clearance 0.416        ;# from a terminal column's centre line to its track
+set supply_patch_width 1.2              ;# M8 patch of a supply terminal, under the 1.8 um wide-metal run
 # Supply terminals as {row column rail} in the west half, each with the same rail at its mirror site. Sign-off's
 # drop analysis draws xp_vport's current from the middle of its M6 pins, on the window's centre line, so eight
 # pairs stand on the two centre columns, the rails taking turns every 7.2 um, and three at 18 um to either side.
