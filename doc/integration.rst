@@ -489,24 +489,22 @@ file                   contents
 Open limits
 -----------
 
-Figures of commit ``a837dd4`` (2026-12-23, whole sign-off runs of the
+Figures of commit ``8d5e514`` (2026-12-23, whole sign-off runs of the
 tile and ``xp_vport`` in the working build; ``xp_port``'s layout is that of
 release 1.2).
 
-* The tile's static drop is 1.72% on VDD and 1.74% on VSS, both at
-  ``u_vport``'s centre, against its 1.5% share, with the feed points given
-  under `Power grid`_ (2.57% and 2.43% in release 1.2). Sign-off's
-  analysis draws all of ``xp_vport``'s current from the bond window's
-  centre line, beside which the supply terminals stand, each feeding
-  through its own via array and M8 patch. The ``xp_port`` centres read up
-  to 8.3 mV (VDD) and 11.2 mV (VSS), the north strip 10.2 and 11.0 mV and
-  the tile's other cells 8.3 and 10.1 mV. The partitions' own drops are
-  0.69% and 0.53%, and the worst sums with the tile's at the same place
-  are 2.25% (VDD) and 2.29% (VSS) against the 2.5% per rail. See the run
+* The tile's static drop meets its 1.5% share on VDD (10.5 mV at
+  ``u_vport``'s centre) and misses it on VSS, 1.60% (11.2 mV) at
+  ``u_port_w``'s centre line, with the feed points given under `Power
+  grid`_ (2.43% in release 1.2). ``u_vport`` reads 10.5 mV on VSS, the
+  north strip 9.9 and 10.4 mV and the tile's other cells 8.6 and 9.9 mV.
+  The partitions' own drops are 0.69% and 0.53%, and the worst sums with
+  the tile's at the same place are 2.03% (VDD) and 2.28% (VSS) against the
+  2.5% per rail. See the run
   record "The tile's sixth grid".
-* Flat timing misses setup at SS by 2.7 ps at ``s_tx_flit[257]``, from
-  ``u_port_s``, whose clock feed the tile's ECO stage delayed by one
-  buffer.
+* Flat timing misses setup at SS by 0.9 ps at the south link's outputs
+  from ``u_port_s``, whose clock feed the tile's ECO stage delays by one
+  coarse buffer.
 * The 654 bond ports fail the sign-off command's port buffer item, which
   counts a hardened block's pin as logic. ``make check-bond`` stands in
   for it.

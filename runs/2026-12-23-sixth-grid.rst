@@ -135,3 +135,36 @@ tile's other cells      9.1 / 10.6   8.3 / 10.1
   Hold passes in both modes. The clock arrival check fails on the grant
   registers alone, as before (31.2 to 32.1 ps). Reports in
   ``runs/flat/sixth_grid_*.rst``.
+
+Second build: a four-strap spine and wider terminal patches
+-----------------------------------------------------------
+
+Commit ``8d5e514`` puts four straps over each ``xp_port``'s centre line
+(VDD, VSS, VDD, VSS, centred on the pins' middle, each rail 0.372 um from
+it) in place of the VDD strap between two VSS straps, and widens each
+supply terminal's M8 patch from 0.416 to 1.2 um. A first try also drew an
+M9 patch from each terminal to its rail's column strap, but the grid tool
+set no via between the two patches, so it was taken out before this
+build. Whole tile sign-off with ``--record`` on the working build
+(2026-12-23): 26 passed, ir failed because nothing failed under the
+pending VDD row any more (the row is removed since), electrical open on
+the bond ports alone. Setup +11.1 ps, hold +7.7 ps, 313.4 mW; routing,
+DRC and LVS pass.
+
+======================  ===========  ===========
+place                   ``a837dd4``  ``8d5e514``
+======================  ===========  ===========
+``u_vport``'s centre    12.1 / 12.2  10.5 / 10.5
+``xp_port`` centres     8.3 / 11.2   8.8 / 11.2
+north strip             10.2 / 11.0  9.9 / 10.4
+tile's other cells      8.3 / 10.1   8.6 / 9.9
+======================  ===========  ===========
+
+VDD now meets the 1.5% share. VSS reads 1.60% at ``u_port_w``'s centre,
+unchanged by the spine: the drop there is in the mesh between the spine
+and the VSS feed points, which stand further from the partitions' centre
+lines than the VDD ones. Combined with the partitions, 2.03% (VDD) and
+2.28% (VSS). Flat timing misses setup at SS by 0.9 ps (TNS 1.8 ps) at the
+tile's south link outputs; hold passes in both modes; the clock arrival
+check fails on the grant registers alone (31.1 to 32.1 ps). The flat
+reports in ``flat/sixth_grid_*.rst`` are of this build.

@@ -216,7 +216,7 @@ Records
   unchanged the same way.
 * ``2026-12-23-sixth-grid.rst``: the tile's sixth grid (a 20 um feed lattice, denser V6 arrays, the window's
   M9 straps across the north strip, supply terminals on the window's centre columns, the ECO's marker repair) and
-  two faults of the flow; flat timing of commit a837dd4 is in ``flat/sixth_grid_func.rst``,
+  two faults of the flow; flat timing of commit 8d5e514 is in ``flat/sixth_grid_func.rst``,
   ``sixth_grid_shift.rst`` and ``sixth_grid_clocks.rst``.
 * ``signoff/release_1.2_*.txt``: every level's ``signoff run --release`` of release 1.2 (layout of commit 77ca80d),
   from ``make signoff`` on a clean clone of f472611 on 2026-12-23, with the lines that name the run's own folder
