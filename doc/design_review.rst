@@ -47,7 +47,7 @@ First review
        synchronizers.
      - breaks function
      - Sticky bits cross through synchronizers. Counts are read from a
-       snapshot that a handshake loads.
+       ``pclk`` snapshot that a handshake loads (case R27).
      - ``error_counts``
    * - R5
      - A core reset in mid-traffic left the west neighbour's channel dead
@@ -348,3 +348,16 @@ were changed and reviewed again from the requirements and the changed plan.
        route stage again.
      - the top's IR run, routing check and DRC (record "The tile's sixth
        grid")
+   * - R27
+     - A count read decoded at the ``pclk`` edge just after ``rst_n`` fell
+       took ``prdata`` from a ``clk`` snapshot that the core reset cleared
+       at an unrelated ``clk`` edge, so each bit could be old, new or
+       metastable (0x0FFF read as 0x0F00). The crossing had been waived on
+       the reason that the snapshot changes only in a handshake.
+     - breaks function
+     - The snapshot is held on ``pclk``, loaded when the handshake
+       completes from counts that the core holds once for each request,
+       and cleared through a ``pclk`` synchronizer of ``rst_n``. The
+       crossing is a qualified one.
+     - ``error_counts`` (a read decoded 3 to 5 ns after ``rst_n`` falls
+       returns the snapshot) and sign-off's crossings check

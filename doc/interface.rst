@@ -202,3 +202,10 @@ Bits not listed read 0 and ignore writes. ``ERR_STATUS`` bits are set in the
 ``clk`` domain and read through synchronizers, so a bit is seen on ``pclk``
 a few cycles after its event. Counts saturate at 0xFFFF and clear only at a
 core reset.
+
+The snapshot is held on ``pclk``. It clears at the third or fourth ``pclk``
+edge after ``rst_n`` falls and reads 0 until the first snapshot write that
+completes after the reset. A count read that overlaps a core reset returns
+the snapshot from before the reset or 0, never a mix of the two. A snapshot
+write that a core reset interrupts leaves the counts from before the reset
+or 0.

@@ -279,9 +279,13 @@ fallen. Writes therefore stall while ``rst_n`` is asserted, and complete once
 the core is out of reset.
 
 Sticky error bits live in the ``clk`` domain and are read through two-flop
-synchronizers. Error counts (16 bits, saturating) live in the ``clk`` domain
-and are read from a snapshot that the handshake loads, so a read is never
-torn.
+synchronizers. Error counts (16 bits, saturating) live in the ``clk`` domain.
+A snapshot command holds them in ``clk`` registers when the ``clk`` side
+first sees its request, once for each request, and the ``pclk`` side copies
+them into its snapshot registers when the handshake completes. A read
+samples only ``pclk`` registers, so it is never torn. The ``pclk`` snapshot
+clears while ``rst_n``, seen through a two-flop synchronizer on ``pclk``, is
+asserted.
 
 After every core reset the ``clk`` side copies the configuration from the
 ``pclk`` registers in the first cycle after reset, before any flit is
@@ -310,8 +314,11 @@ handshake acknowledge           ``clk`` to ``pclk``     two-flop synchronizer
 configuration, clear mask,      ``pclk`` to ``clk``     held data, loaded on the
 snapshot flag                                           synchronized request
 sticky error bits               ``clk`` to ``pclk``     two-flop synchronizer per bit
-error count snapshot            ``clk`` to ``pclk``     held data, read after the
-                                                        synchronized acknowledge
+error counts held for a         ``clk`` to ``pclk``     held data, taken into the
+snapshot                                                snapshot on the synchronized
+                                                        acknowledge
+``rst_n``                       outside to ``pclk``     two-flop synchronizer, which
+                                                        clears the snapshot
 ``rst_n``, ``presetn``          outside to each domain  reset synchronizer
 ==============================  ======================  =============================
 
@@ -333,9 +340,10 @@ ignored.
 * While it is asserted no input accepts a flit, no credit is returned and
   no output is valid. Flits inside the crosspoint are lost.
 * Every outstanding count, owed credit and buffer pointer restarts at 0, the
-  arbiters return to their reset order, the error counts, snapshot and
-  sticky bits clear, and the configuration copy is reloaded from the
-  ``pclk`` registers.
+  arbiters return to their reset order, the error counts and sticky bits
+  clear, the ``pclk`` snapshot clears once the reset has passed its
+  synchronizer, and the configuration copy is reloaded from the ``pclk``
+  registers.
 * After reset ends, no output is granted for 4 cycles, so a partner whose
   synchronizer releases a cycle later still takes the first flit.
 * The ``pclk`` registers keep their values. A configuration or snapshot

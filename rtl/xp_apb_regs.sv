@@ -8,6 +8,7 @@ module xp_apb_regs
 ) (
   input  logic                                pclk,
   input  logic                                presetn,
+  input  logic                                rst_n,       // core reset, unsynchronized
 
   input  logic                                psel,
   input  logic                                pwrite,
@@ -32,8 +33,8 @@ module xp_apb_regs
   output logic                                snap_take,
 
   input  logic [ERR_W-1:0]                    err_sticky,
-  input  logic [PORT_N-1:0][ERR_COUNT_W-1:0]  parity_snap,
-  input  logic [PORT_N-1:0][ERR_COUNT_W-1:0]  illegal_snap
+  input  logic [PORT_N-1:0][ERR_COUNT_W-1:0]  parity_held,
+  input  logic [PORT_N-1:0][ERR_COUNT_W-1:0]  illegal_held
 );
 
   // WORD ADDRESSES
@@ -208,9 +209,34 @@ module xp_apb_regs
     .data_out(sticky_sync)
   );
 
+  // SNAPSHOT
+  // The snapshot is kept on pclk, so that a read only samples pclk registers.
+  // It takes the core's held counts when a snapshot handshake completes, and
+  // clears while the core reset is seen through a synchronizer. presetn alone
+  // keeps it, as the core keeps its counts.
+  logic                               core_run_sync;
+  logic [PORT_N-1:0][ERR_COUNT_W-1:0] parity_snap;
+  logic [PORT_N-1:0][ERR_COUNT_W-1:0] illegal_snap;
+
+  xp_sync #(
+    .WIDTH(1)
+  ) u_core_reset_sync (
+    .clk     (pclk),
+    .data_in (rst_n),
+    .data_out(core_run_sync)
+  );
+
+  always_ff @(posedge pclk) begin
+    if (!core_run_sync) begin
+      parity_snap <= '0;
+      illegal_snap <= '0;
+    end else if (done & snap_take) begin
+      parity_snap <= parity_held;
+      illegal_snap <= illegal_held;
+    end
+  end
+
   // READ DATA
-  // The snapshot counts come straight from the clk domain. They only change
-  // in a handshake, which has completed before any later read.
   logic [31:0] read_data;
 
   always_comb begin

@@ -34,8 +34,8 @@ module xp_core_status
   input  logic [PORT_N-1:0]                   err_illegal,
   input  logic [PORT_N-1:0]                   err_underflow,
   output logic [ERR_W-1:0]                    err_sticky,
-  output logic [PORT_N-1:0][ERR_COUNT_W-1:0]  parity_snap,
-  output logic [PORT_N-1:0][ERR_COUNT_W-1:0]  illegal_snap
+  output logic [PORT_N-1:0][ERR_COUNT_W-1:0]  parity_held,
+  output logic [PORT_N-1:0][ERR_COUNT_W-1:0]  illegal_held
 );
 
   // HANDSHAKE
@@ -121,14 +121,20 @@ module xp_core_status
     end
   end
 
-  // SNAPSHOT
+  // COUNTS HELD FOR THE SNAPSHOT
+  // The counts are held at the rise of the synchronized request, once for each
+  // request and with no reset, so they stay still until the pclk side takes
+  // them, even where a core reset restarts the acknowledge.
+  logic req_seen_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      parity_snap <= '0;
-      illegal_snap <= '0;
-    end else if (load & snap_take) begin
-      parity_snap <= parity_count;
-      illegal_snap <= illegal_count;
+    req_seen_q <= req_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_sync & ~req_seen_q & snap_take) begin
+      parity_held <= parity_count;
+      illegal_held <= illegal_count;
     end
   end
 

@@ -401,8 +401,8 @@ module xp_top
   logic [ERR_W-1:0]                   clear_mask;
   logic                               snap_take;
   logic [ERR_W-1:0]                   err_sticky;
-  logic [PORT_N-1:0][ERR_COUNT_W-1:0] parity_snap;
-  logic [PORT_N-1:0][ERR_COUNT_W-1:0] illegal_snap;
+  logic [PORT_N-1:0][ERR_COUNT_W-1:0] parity_held;
+  logic [PORT_N-1:0][ERR_COUNT_W-1:0] illegal_held;
 
   xp_apb_regs #(
     .ERR_W      (ERR_W),
@@ -410,6 +410,7 @@ module xp_top
   ) u_regs (
     .pclk        (pclk),
     .presetn     (apb_rst_n),
+    .rst_n       (rst_n),
     .psel        (apb_psel),
     .pwrite      (apb_pwrite),
     .paddr       (apb_paddr[11:2]),
@@ -431,8 +432,8 @@ module xp_top
     .clear_mask  (clear_mask),
     .snap_take   (snap_take),
     .err_sticky  (err_sticky),
-    .parity_snap (parity_snap),
-    .illegal_snap(illegal_snap)
+    .parity_held (parity_held),
+    .illegal_held(illegal_held)
   );
 
   xp_core_status #(
@@ -464,8 +465,8 @@ module xp_top
     .err_illegal      (err_illegal),
     .err_underflow    (err_underflow),
     .err_sticky       (err_sticky),
-    .parity_snap      (parity_snap),
-    .illegal_snap     (illegal_snap)
+    .parity_held      (parity_held),
+    .illegal_held     (illegal_held)
   );
 
   // CLUSTER BUSES

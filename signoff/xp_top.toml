@@ -70,6 +70,12 @@ modes = ["func"]
 reason = "core reset: asynchronous assertion, release through two flops of clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_regs.u_core_reset_sync.stage1"]
+reason = "two-flop synchroniser of the core reset into pclk, whose output clears the pclk snapshot of the error counts"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
@@ -85,13 +91,13 @@ reason = "APB reset: asynchronous assertion, release through two flops of pclk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_x", "u_regs.cfg_y", "u_regs.cfg_z", "u_regs.cfg_x_west", "u_regs.cfg_cols_m1", "u_regs.cfg_rows_m1", "u_regs.credit_limit", "u_regs.cfg_take", "u_regs.clear_mask", "u_regs.snap_take"]
-reason = "held in pclk from the start of a handshake to its end; the core takes them on load, the synchronised request without its acknowledge (and, during a core reset, while rst_n holds the core)"
+reason = "held in pclk from the start of a handshake to its end; the core takes them on load, the synchronised request without its acknowledge. The core also copies the configuration at every clk edge of a core reset and at the third clk edge after rst_n rises (started_q low), with no synchroniser; the specification forbids any configuration write to begin in the two pclk cycles before the release of rst_n, and presetn to be asserted from two pclk cycles before that release until four clk cycles after it, so the registers stand still at the last of those edges, and a mixed copy taken earlier in the reset is overwritten"
 
 [[crossing]]
-scheme = "other"
-from = ["u_status.parity_snap", "u_status.illegal_snap"]
-to = ["u_regs.prdata"]
-reason = "snapshot counts change only in a snapshot handshake, which has completed before the APB can read them; the bench's error_counts run reads them after each snapshot"
+scheme = "qualified"
+from = ["u_status.parity_held", "u_status.illegal_held"]
+to = ["u_regs.parity_snap", "u_regs.illegal_snap"]
+reason = "held in clk from the rise of the synchronised request of a snapshot write, once a request and with no reset, until the next request; the pclk side takes them when the synchronised acknowledge completes that handshake, and a pclk read only samples the pclk snapshot"
 
 # POWER FEEDS
 # Written by scripts/power_sources.py from build/xp_top/tile_pdn.def: a lattice of feed points at 20 um in both

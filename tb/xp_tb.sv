@@ -2234,6 +2234,56 @@ module xp_tb;
     drain();
     check_counts("final error counts");
     check_status("error status after counting");
+    count_reads_across_reset();
+  endtask
+
+  // A count read decoded a few ns after rst_n falls still sees the snapshot,
+  // since the pclk side clears it only once the reset has passed its
+  // synchronizer. Later reads, and reads after the reset, see 0.
+  task automatic count_reads_across_reset();
+    logic [31:0] rdata;
+    int snapshot [PORT_N];
+    int watched;
+    watched = -1;
+    for (int p = 0; p < PORT_N; p++) begin
+      snapshot[p] = (inj_parity[p] > 16'hFFFF) ? 16'hFFFF : inj_parity[p];
+      if (watched < 0 && snapshot[p] != 0)
+        watched = p;
+    end
+    if (watched < 0)
+      fail("bench: no parity error was counted before the core reset");
+
+    // The read's transfer is decoded at the second pclk edge from here, and
+    // rst_n falls 3 to 5 ns before that edge, past several clk edges.
+    @(negedge pclk);
+    fork
+      begin
+        @(posedge pclk);
+        #5.5;
+        core_reset(1000);
+      end
+    join_none
+    apb_read(REG_PARITY_CNT0 + 4 * watched, rdata);
+    if (rst_n)
+      fail("bench: rst_n was not asserted when the count read was decoded");
+    if (rdata !== 32'(snapshot[watched]))
+      fail($sformatf("count read decoded just after rst_n fell: parity count of %s reads %0d, the snapshot held %0d",
+                     port_name(watched), rdata, snapshot[watched]));
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < PORT_N; p++) begin
+        apb_read((k == 0 ? REG_PARITY_CNT0 : REG_ILLEGAL_CNT0) + 4 * p, rdata);
+        if (rst_n)
+          fail("bench: rst_n rose before the counts were read in the core reset");
+        else if (rdata !== 32'h0)
+          fail($sformatf("count read while rst_n is asserted: %s count of %s reads %0d", k == 0 ? "parity" : "illegal",
+                         port_name(p), rdata));
+      end
+    wait (rst_n);
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < PORT_N; p++)
+        apb_expect((k == 0 ? REG_PARITY_CNT0 : REG_ILLEGAL_CNT0) + 4 * p, 32'h0,
+                   "count read after a core reset, before any snapshot");
+    check_counts("error counts after the reset");
   endtask
 
   task automatic wrapper_shift(logic [WRAP_CELLS-1:0] value);
