@@ -356,9 +356,11 @@ corner was not measured.
 * ``rst_n`` is the mesh's core reset. It must reach both ends of every link
   and the local device, because flits and credits inside the tile are lost
   at a reset and every count restarts at 0. Partners whose synchronizers
-  release a cycle apart are safe, because an output sends nothing for 4
-  cycles after its reset ends.
-* ``presetn`` can be asserted alone. The core keeps its configuration copy
+  release a cycle apart are safe, because no output is granted at the first
+  4 edges at which the core acts (in functional mode the third to sixth
+  rising edges of ``clk`` after ``rst_n`` rises).
+* ``presetn`` can be asserted alone outside the window around the release
+  of ``rst_n`` that Software gives. The core keeps its configuration copy
   and traffic is not disturbed.
 * Both resets may be asserted asynchronously. Each is released through two
   flops of its own clock inside the tile, ``rst_n`` on ``clk`` and
@@ -397,7 +399,11 @@ chains         logic                          clock       flops per chain
 * The tile has 31 chains with 27,192 scan flops, of which the top's own
   logic holds 8,000.
 * The die wrapper register has one boundary cell on each of the 654 bond
-  nets and forms one chain from ``wrp_si`` to ``wrp_so``. It is controlled
+  nets and forms one chain from ``wrp_si`` to ``wrp_so``, in this order:
+  ``z_rx_valid``, ``z_rx_vc``, ``z_rx_flit``, ``z_tx_credit``,
+  ``z_tx_valid``, ``z_tx_vc``, ``z_tx_flit`` and ``z_rx_credit``, each bus
+  from bit 0 up. ``wrp_so`` is the last cell's shift flop, so a bit reaches
+  it at the 654th shift edge. It is controlled
   by the other ``wrp_*`` ports and shifts on ``clk``. The constraints hold
   ``wrp_intest`` and ``wrp_extest`` low in functional mode and high in
   scan shift.
@@ -408,13 +414,16 @@ Software
 1. Write ``MESH`` and ``COORD``. On the upper die set ``COORD.X_WEST`` to 1
    and give each crosspoint the x of the crosspoint below it.
 2. Write ``CREDIT_LIMIT`` if a channel needs less than the full capacity
-   (18 flits at ``HOL_DEPTH`` 2). Limits above the capacity are clamped.
+   (18 flits at ``HOL_DEPTH`` 2). A limit above the capacity reads back as written and acts as the
+   capacity.
 3. Poll ``ERR_STATUS`` and clear it by writing ones. Write ``CNT_SNAP`` and
    then read ``PARITY_CNT`` and ``ILLEGAL_CNT``.
 
 Configuration writes stall while ``rst_n`` is asserted and complete when the
-core leaves reset. Do not write the configuration in the cycles around the
-release of ``rst_n``.
+core leaves reset. No configuration write may begin in the two ``pclk``
+cycles before the release of ``rst_n``, and ``presetn`` must not be asserted
+from two ``pclk`` cycles before that release until four ``clk`` cycles after
+it.
 
 Local device
 ------------

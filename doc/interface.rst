@@ -188,7 +188,9 @@ offset   name              access  fields (reset value)
 0x004    ``COORD``         RW      [2:0] X (0), [6:4] Y (0), [8] Z (0), [12] X_WEST (0)
 0x008    ``MESH``          RW      [2:0] COLS_M1 (7), [6:4] ROWS_M1 (7)
 0x00C    ``CREDIT_LIMIT``  RW      [4:0] channel 0, [12:8] channel 1, [20:16] channel 2,
-                                   [28:24] channel 3 (each ``16 + HOL_DEPTH``)
+                                   [28:24] channel 3 (each ``16 + HOL_DEPTH``). A field reads
+                                   back as written, and a value above the capacity acts as
+                                   the capacity.
 0x010    ``ERR_STATUS``    RW1C    [5:0] parity error by input, [13:8] illegal route by
                                    input, [21:16] credit underflow by output (0)
 0x014    ``CNT_SNAP``      WO      any write takes a snapshot of the counts; reads 0
@@ -200,7 +202,9 @@ offset   name              access  fields (reset value)
 
 Bits not listed read 0 and ignore writes. ``ERR_STATUS`` bits are set in the
 ``clk`` domain and read through synchronizers, so a bit is seen on ``pclk``
-a few cycles after its event. Counts saturate at 0xFFFF and clear only at a
+a few cycles after its event. A read that begins after an ``ERR_STATUS``
+write has completed shows the bits that it cleared as 0, unless their event
+has come again. Counts saturate at 0xFFFF and clear only at a
 core reset.
 
 The snapshot is held on ``pclk``. It clears at the third or fourth ``pclk``

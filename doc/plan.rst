@@ -141,7 +141,9 @@ ending at an edge:
 * one read is issued, for a channel whose ring holds words written before
   this edge and which will have a free head-of-line entry after the next
   edge if its pending request is granted. Channels that already have a free
-  entry go first, round robin among them; a channel that needs its pending
+  entry go first, round robin among them (this pointer moves past the
+  channel of every read issued, a speculative one included, and resets as
+  the input stage's does); a channel that needs its pending
   request's grant to have room is read only when no other channel waits.
   This keeps every freed entry refilled within one edge, so no ring can
   fill while its head-of-line entries wait for reads.
@@ -166,7 +168,8 @@ granted nor the pending request. The pending request is the winner of the
 previous edge unless it was cancelled. A channel is eligible when it has a
 candidate and the credit hint of the candidate's output and channel is set.
 The input picks among eligible channels round robin, and its pointer moves
-past the channel that it picks.
+past the channel that it picks. After a core reset channel 1 comes first,
+as if channel 0 had just been picked.
 
 The winner is a request to the allocator output stage in the following
 cycle. It is cancelled in that cycle when the previous winner was a live
@@ -234,8 +237,10 @@ entries. Its illegal drops are credited as at the other inputs.
 
 The local output's capacity is 4 flits per channel, and the device must
 return a credit at the latest in the cycle after it takes a flit to keep one
-channel at full rate. Planar and vertical links run at full rate on one
-channel with credits returned within 16 cycles.
+channel at full rate. A planar link runs at full rate on one channel when
+each credit is on ``P_tx_credit`` at most 15 cycles after the cycle in which
+its flit was on ``P_tx_flit``, and the vertical link at most 14 cycles
+after, because ``xp_vport`` registers its credits once more.
 
 Rules settled by the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,8 +294,9 @@ asserted.
 
 After every core reset the ``clk`` side copies the configuration from the
 ``pclk`` registers in the first cycle after reset, before any flit is
-routed. Software must not write the configuration in the cycles around the
-release of ``rst_n``.
+routed. No configuration write may begin in the two ``pclk`` cycles before
+the release of ``rst_n``, and ``presetn`` must not be asserted from two
+``pclk`` cycles before that release until four ``clk`` cycles after it.
 
 Clocks
 ------
@@ -344,8 +350,10 @@ ignored.
   clear, the ``pclk`` snapshot clears once the reset has passed its
   synchronizer, and the configuration copy is reloaded from the ``pclk``
   registers.
-* After reset ends, no output is granted for 4 cycles, so a partner whose
-  synchronizer releases a cycle later still takes the first flit.
+* No output is granted at the first 4 edges at which the core acts (in
+  functional mode the third to sixth rising edges of ``clk`` after ``rst_n``
+  rises), so a partner whose synchronizer releases a cycle later still takes
+  the first flit.
 * The ``pclk`` registers keep their values. A configuration or snapshot
   write in progress completes after the core leaves reset.
 
@@ -354,10 +362,13 @@ ignored.
 * The ``pclk`` registers return to their reset values and ``pready`` is low
   until the synchronized reset ends. An access that starts in the first
   cycle after ``presetn`` rises waits for that.
-* The core keeps its configuration copy, its counts and its sticky bits, so
-  traffic is not disturbed. The register block then reads back the reset
-  values of the configuration, which the core does not use until the next
-  configuration write or core reset.
+* The core keeps its configuration copy, its counts and its sticky bits,
+  and the ``pclk`` snapshot of the counts is kept too, so traffic is not
+  disturbed. The register block then reads
+  back the reset values of the configuration, which the core does not use
+  until the next configuration write or core reset.
+* A configuration, clear or snapshot write that ``presetn`` interrupts may
+  or may not take effect.
 
 Test
 ----
@@ -373,7 +384,12 @@ skip the synchronizers. Chain counts are 4 in ``xp_port``, 5 in
 The IEEE 1838 die wrapper register of ``xp_vport`` has one boundary cell on
 each of the 654 bond nets, between the bond pin and the input or output
 register. A cell holds a shift-capture flop and an update flop, both on
-``clk``. The cells form one chain from ``wrp_si`` to ``wrp_so``.
+``clk``, and has no reset, so the wrapper works while ``rst_n`` is asserted.
+The cells form one chain from ``wrp_si`` to ``wrp_so``, in this order:
+``z_rx_valid``, ``z_rx_vc``, ``z_rx_flit``, ``z_tx_credit``, ``z_tx_valid``,
+``z_tx_vc``, ``z_tx_flit`` and ``z_rx_credit``, each bus from bit 0 up.
+``wrp_so`` is the last cell's shift flop, so a bit reaches it at the 654th
+shift edge.
 
 =================  ==================================================
 control            effect
