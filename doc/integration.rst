@@ -381,7 +381,7 @@ Test
   Each chain is on one clock. The reset synchronizers' flops are not scan
   flops and stay off the chains.
 * The scan flops chain from their inverted outputs, so a chain of odd
-  length (chains 21 to 28) shifts out the complement of what was shifted
+  length (chains 21 to 29) shifts out the complement of what was shifted
   in.
 
 =============  =============================  ==========  =====================
@@ -392,12 +392,12 @@ chains         logic                          clock       flops per chain
 8 to 11        ``u_port_s``                   ``clk``     894
 12 to 15       ``u_port_w``                   ``clk``     894
 16 to 20       ``u_vport``                    ``clk``     978 (16 to 19), 976
-21 to 29       the tile's own ``clk`` logic   ``clk``     879 (21 to 28), 878
-30             the APB block                  ``pclk``    90
+21 to 29       the tile's own ``clk`` logic   ``clk``     879
+30             the APB block                  ``pclk``    282
 =============  =============================  ==========  =====================
 
-* The tile has 31 chains with 27,192 scan flops, of which the top's own
-  logic holds 8,000.
+* The tile has 31 chains with 27,385 scan flops, of which the top's own
+  logic holds 8,193.
 * The die wrapper register has one boundary cell on each of the 654 bond
   nets and forms one chain from ``wrp_si`` to ``wrp_so``, in this order:
   ``z_rx_valid``, ``z_rx_vc``, ``z_rx_flit``, ``z_tx_credit``,

@@ -411,7 +411,7 @@ Scan enable tree
 and capacitance only and needs no exception. The repairs see no slew on a
 held net, so the top builds its distribution as a tree of its own once the
 chains are stitched. The tree runs from the port buffer of ``scan_en`` to the
-8,000 SE pins of the top's scan flops and to the five partitions'
+8,193 SE pins of the top's scan flops and to the five partitions'
 ``scan_en`` pins, and the repairs keep its buffers and nets as built.
 
 * The SE pins are cut in two at the median along the longer side of their

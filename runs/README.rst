@@ -126,6 +126,16 @@ date        level     stage   WNS (ps)  TNS (ns)    hold      overflow  DRC    a
                                                                                        lost at shutdown
 2026-12-22  xp_top    eco     +22.2     0           +4.4      n/a       654    8517    release run: H from a clean
                                                                                        clone of a780193
+2026-12-23  xp_top    route   -17.0     -0.03       +0.5      0         1926   8507    count snapshot on pclk
+                                                                                       (aa901bc), first build
+2026-12-23  xp_top    eco     -23.6     -0.07       -4.9      n/a       724    8549    ECO run 1, flow of
+                                                                                       6a77efb
+2026-12-23  xp_top    eco     -12.3     n/a         +7.4      n/a       654    n/a     ECO run 2, feeds by the
+                                                                                       worse slack
+2026-12-23  xp_top    eco     -6.1      n/a         +7.7      n/a       654    n/a     ECO run 3, feeds only
+                                                                                       for inputs
+2026-12-24  xp_top    eco     +3.4      0           +7.7      n/a       654    8534    ECO run 4 (08756ab),
+                                                                                       swaps taken back
 ==========  ========  ======  ========  ==========  ========  ========  =====  ======  ==========================
 
 Sign-off
@@ -218,6 +228,12 @@ Records
   M9 straps across the north strip, supply terminals on the window's centre columns, the ECO's marker repair) and
   two faults of the flow; flat timing of commit 8d5e514 is in ``flat/sixth_grid_func.rst``,
   ``sixth_grid_shift.rst`` and ``sixth_grid_clocks.rst``.
+* ``2026-12-23-count-snapshot.rst``: the error count snapshot moved to ``pclk`` (commit aa901bc), the tile laid
+  out again and the ECO stage's feed, marker and SLVT rules (commit 08756ab); flat timing of that layout is in
+  ``flat/count_snapshot_func.rst``, ``count_snapshot_shift.rst`` and ``count_snapshot_clocks.rst``, copied
+  unchanged from the build's ``checks/flat`` folder, and its whole sign-off runs are ``signoff/xp_port.txt``,
+  ``signoff/xp_vport.txt`` and ``signoff/xp_top.txt``. Every sign-off excerpt leaves out the lines that name a
+  folder outside the project (the run's own folder and the lock folder).
 * ``signoff/release_1.2_*.txt``: every level's ``signoff run --release`` of release 1.2 (layout of commit 77ca80d),
   from ``make signoff`` on a clean clone of f472611 on 2026-12-23, with the lines that name the run's own folder
   left out; its own checks' flat reports equal the ``fifth_grid`` ones above byte for byte.
