@@ -1,6 +1,41 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of the Nudibranch-XP tile is the layout built by commit
+``08756ab`` (2026-12-24): the error count snapshot held on ``pclk``
+(commit ``aa901bc``), release 1.2's partitions and the tile laid out again
+from synthesis with the ECO stage of ``08756ab`` (run record "The count
+snapshot on pclk, and the tile laid out again"). It is **not signed off**.
+
+* Built and signed off by ``make signoff`` (``--release``) from a clean
+  clone of commit ``a3c95c5`` on a fresh build folder, THREADS=4, empty
+  home folder, on 2026-12-24 from 01:01 to 02:34 UTC, then ``make handoff
+  handoff-check cell-counts tile-model-check``. Its final DEFs are the
+  same files as those of the working build, and ``xp_port``'s is release
+  1.2's.
+* ``xp_port``: SIGNOFF PASS (28 passed). ``xp_vport``: SIGNOFF PASS (28
+  passed). ``xp_top``: SIGNOFF FAIL (27 passed; ir and electrical fail,
+  both in ``signoff/pending``). The record check passed at every level,
+  so the figures of the README were reproduced. Lock was not applicable
+  in the clone's folder; it passed in the working build's runs.
+* Tile: setup +11.5 ps at SS, hold +9.4 ps at FF, power 314.2 mW; static
+  drop 1.50% (VDD, ``u_vport``'s centre) and 1.60% (VSS, ``u_port_w``'s
+  centre) against the 1.5% share, 2.03% and 2.28% with the partitions'
+  own drop; the 654 bond ports fail the port buffer item, which ``make
+  check-bond`` stands in for.
+* Own checks: scan shift, four-state, targets and bond ports pass. Flat
+  timing misses setup at SS by 2.5 ps at ``n_tx_flit[312]`` (its reports
+  equal those of ``runs/flat/count_snapshot_*.rst``), and the clock
+  arrival check fails on the grant registers alone, by design. ``make
+  handoff``, ``handoff-check``, ``cell-counts`` and ``tile-model-check``
+  pass (129,679 cells placed with ties; the tile's views agree with flat
+  timing within 3.6 ps at every port but ``rst_n``, 231.1 ps, and
+  ``presetn``, 87.3 ps, whose pin bounds the views cannot carry).
+* Excerpts: ``runs/signoff/release_1.3_*.txt``.
+
 Release 1.2
 -----------
 

@@ -234,6 +234,9 @@ Records
   unchanged from the build's ``checks/flat`` folder, and its whole sign-off runs are ``signoff/xp_port.txt``,
   ``signoff/xp_vport.txt`` and ``signoff/xp_top.txt``. Every sign-off excerpt leaves out the lines that name a
   folder outside the project (the run's own folder and the lock folder).
+* ``signoff/release_1.3_*.txt``: every level's ``signoff run --release`` of release 1.3 (layout of commit 08756ab),
+  from ``make signoff`` on a clean clone of a3c95c5 on 2026-12-24; its own checks' flat reports equal the
+  ``count_snapshot`` ones above byte for byte.
 * ``signoff/release_1.2_*.txt``: every level's ``signoff run --release`` of release 1.2 (layout of commit 77ca80d),
   from ``make signoff`` on a clean clone of f472611 on 2026-12-23, with the lines that name the run's own folder
   left out; its own checks' flat reports equal the ``fifth_grid`` ones above byte for byte.
