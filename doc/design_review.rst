@@ -361,3 +361,16 @@ were changed and reviewed again from the requirements and the changed plan.
        crossing is a qualified one.
      - ``error_counts`` (a read decoded 3 to 5 ns after ``rst_n`` falls
        returns the snapshot) and sign-off's crossings check
+   * - R28
+     - A core reset of 4 ``clk`` cycles with no rising ``pclk`` edge inside
+       it reset the core but never reached the ``pclk`` synchronizer of
+       ``rst_n``, so ``PARITY_CNT3`` still read 20 ten ``pclk`` cycles later
+       with no new snapshot. Both resets asserted for a few ``clk`` cycles at
+       power-up left the snapshot at its power-up value.
+     - breaks function
+     - ``rst_n`` clears a ``pclk`` flop at once, which sets again at the
+       first ``pclk`` edge after ``rst_n`` rises, ahead of the synchronizer.
+       A snapshot write that completes at the last edge of the clear still
+       loads.
+     - ``error_counts`` (a core reset, then both resets, shorter than a
+       ``pclk`` cycle) and sign-off's crossings check

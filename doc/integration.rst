@@ -362,9 +362,9 @@ corner was not measured.
 * ``presetn`` can be asserted alone outside the window around the release
   of ``rst_n`` that Software gives. The core keeps its configuration copy
   and traffic is not disturbed.
-* Both resets may be asserted asynchronously. Each is released through two
-  flops of its own clock inside the tile, ``rst_n`` on ``clk`` and
-  ``presetn`` on ``pclk``.
+* Both resets may be asserted asynchronously and for any width. Each is
+  released through two flops of its own clock inside the tile, ``rst_n`` on
+  ``clk`` and ``presetn`` on ``pclk``.
 * In functional mode the constraints bound each reset from its pin to one
   period of its clock (888.8 ps for ``rst_n``, 10,000 ps for ``presetn``),
   ignoring the clock latency, and check no hold on them. The tile's timing

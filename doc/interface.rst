@@ -208,8 +208,8 @@ has come again. Counts saturate at 0xFFFF and clear only at a
 core reset.
 
 The snapshot is held on ``pclk``. It clears at the third or fourth ``pclk``
-edge after ``rst_n`` falls and reads 0 until the first snapshot write that
-completes after the reset. A count read that overlaps a core reset returns
+edge after ``rst_n`` falls, however short the reset, and reads 0 until the
+first snapshot write that completes after the reset. A count read that overlaps a core reset returns
 the snapshot from before the reset or 0, never a mix of the two. A snapshot
 write that a core reset interrupts leaves the counts from before the reset
 or 0.

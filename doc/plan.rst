@@ -289,8 +289,10 @@ A snapshot command holds them in ``clk`` registers when the ``clk`` side
 first sees its request, once for each request, and the ``pclk`` side copies
 them into its snapshot registers when the handshake completes. A read
 samples only ``pclk`` registers, so it is never torn. The ``pclk`` snapshot
-clears while ``rst_n``, seen through a two-flop synchronizer on ``pclk``, is
-asserted.
+clears while ``rst_n`` is asserted, as seen through a ``pclk`` flop that
+``rst_n`` clears at once and a two-flop synchronizer behind it, so that a
+pulse between two ``pclk`` edges clears it too. A snapshot write that
+completes at the last edge of that clear still loads.
 
 After every core reset the ``clk`` side copies the configuration from the
 ``pclk`` registers in the first cycle after reset, before any flit is
@@ -323,8 +325,9 @@ sticky error bits               ``clk`` to ``pclk``     two-flop synchronizer pe
 error counts held for a         ``clk`` to ``pclk``     held data, taken into the
 snapshot                                                snapshot on the synchronized
                                                         acknowledge
-``rst_n``                       outside to ``pclk``     two-flop synchronizer, which
-                                                        clears the snapshot
+``rst_n``                       outside to ``pclk``     flop cleared by ``rst_n``,
+                                                        then a two-flop synchronizer,
+                                                        which clears the snapshot
 ``rst_n``, ``presetn``          outside to each domain  reset synchronizer
 ==============================  ======================  =============================
 

@@ -214,25 +214,42 @@ module xp_apb_regs
   // It takes the core's held counts when a snapshot handshake completes, and
   // clears while the core reset is seen through a synchronizer. presetn alone
   // keeps it, as the core keeps its counts.
+  // The core resets on any assertion of rst_n, however short, so the pclk side
+  // catches it in a flop that rst_n clears at once and that sets again at the
+  // first pclk edge after rst_n rises. Every assertion thus reaches the
+  // synchronizer for at least one pclk edge, and the snapshot still changes
+  // only at a pclk edge, from the synchronizer's pclk output.
+  logic                               core_reset_caught_n;
   logic                               core_run_sync;
   logic [PORT_N-1:0][ERR_COUNT_W-1:0] parity_snap;
   logic [PORT_N-1:0][ERR_COUNT_W-1:0] illegal_snap;
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_reset_caught_n <= 1'b0;
+    end else begin
+      core_reset_caught_n <= 1'b1;
+    end
+  end
 
   xp_sync #(
     .WIDTH(1)
   ) u_core_reset_sync (
     .clk     (pclk),
-    .data_in (rst_n),
+    .data_in (core_reset_caught_n),
     .data_out(core_run_sync)
   );
 
+  // A snapshot write that completes at the last edge of the clear still
+  // loads, since the catch flop holds the clear one edge past the release
+  // of rst_n, where a write in progress may already complete.
   always_ff @(posedge pclk) begin
-    if (!core_run_sync) begin
-      parity_snap <= '0;
-      illegal_snap <= '0;
-    end else if (done & snap_take) begin
+    if (done & snap_take) begin
       parity_snap <= parity_held;
       illegal_snap <= illegal_held;
+    end else if (!core_run_sync) begin
+      parity_snap <= '0;
+      illegal_snap <= '0;
     end
   end
 

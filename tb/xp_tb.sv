@@ -2235,6 +2235,7 @@ module xp_tb;
     check_counts("final error counts");
     check_status("error status after counting");
     count_reads_across_reset();
+    count_reads_after_short_reset();
   endtask
 
   // A count read decoded a few ns after rst_n falls still sees the snapshot,
@@ -2284,6 +2285,73 @@ module xp_tb;
         apb_expect((k == 0 ? REG_PARITY_CNT0 : REG_ILLEGAL_CNT0) + 4 * p, 32'h0,
                    "count read after a core reset, before any snapshot");
     check_counts("error counts after the reset");
+  endtask
+
+  // A core reset of a few clk cycles with no rising pclk edge inside it
+  // resets the core, so it also clears the pclk snapshot: a count read 10
+  // pclk cycles later, with no new snapshot, returns 0. The same pulse on
+  // both resets, as at a short power-up, does the same.
+  realtime last_pclk_rise = 0.0;
+  always @(posedge pclk) last_pclk_rise = $realtime;
+
+  task automatic count_reads_after_short_reset();
+    logic [31:0] rdata;
+    int snapshot;
+    int waited;
+    realtime rise_before;
+    string what;
+    for (int both = 0; both < 2; both++) begin
+      if (both)
+        what = "reset of both domains";
+      else
+        what = "core reset";
+      for (int p = 0; p < PORT_N; p++)
+        gen(p, ALL_PORTS, 4'hF, 100, 20, 0, 100);
+      waited = 0;
+      while (!bench_idle() && waited < 3000) begin
+        step(1);
+        waited++;
+      end
+      drain();
+      apb_write(REG_CNT_SNAP, 32'h1);
+      for (int p = 0; p < PORT_N; p++) begin
+        snapshot = (inj_parity[p] > 16'hFFFF) ? 16'hFFFF : inj_parity[p];
+        apb_read(REG_PARITY_CNT0 + 4 * p, rdata);
+        if (snapshot == 0)
+          fail($sformatf("bench: no parity error was counted on %s before the short reset", port_name(p)));
+        if (rdata !== 32'(snapshot))
+          fail($sformatf("snapshot before a short reset: parity count of %s reads %0d, %0d injected",
+                         port_name(p), rdata, snapshot));
+      end
+
+      // rst_n falls 0.5 to 1.5 ns after a rising pclk edge and rises about
+      // 3 ns later, some 5 ns before the next one.
+      @(posedge pclk);
+      #0.2;
+      rise_before = last_pclk_rise;
+      fork
+        core_reset(3);
+        if (both) begin
+          #1.6;
+          presetn = 1'b0;
+          #1.4;
+          presetn = 1'b1;
+        end
+      join
+      if (last_pclk_rise != rise_before)
+        fail("bench: a rising pclk edge fell inside the short reset");
+      repeat (10) @(posedge pclk);
+      for (int k = 0; k < 2; k++)
+        for (int p = 0; p < PORT_N; p++) begin
+          apb_read((k == 0 ? REG_PARITY_CNT0 : REG_ILLEGAL_CNT0) + 4 * p, rdata);
+          if (rdata !== 32'h0)
+            fail($sformatf("count read after a short %s, no new snapshot: %s count of %s reads %0d", what,
+                           k == 0 ? "parity" : "illegal", port_name(p), rdata));
+        end
+      if (both)
+        set_config(3, 3, 0, 0, 5, 5);
+      check_counts({"error counts after a short ", what});
+    end
   endtask
 
   task automatic wrapper_shift(logic [WRAP_CELLS-1:0] value);
