@@ -74,13 +74,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_regs.core_reset_caught_n"]
 modes = ["func"]
-reason = "core reset into pclk: a flop that rst_n clears at once and that sets again at the first pclk edge after rst_n rises, so every assertion, however short, holds its output low across at least one rising pclk edge, and its only load is the two-flop synchroniser u_regs.u_core_reset_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-to = ["u_regs.u_core_reset_sync.stage1"]
-reason = "two-flop synchroniser of u_regs.core_reset_caught_n, whose clear by rst_n is asynchronous to pclk; its output clears the pclk snapshot of the error counts at pclk edges alone, for every pulse of rst_n"
+reason = "core reset into pclk: a flop that rst_n clears at once and that sets again at the first pclk edge after rst_n rises, so every assertion, however short, holds its output low across at least one rising pclk edge; its only load is the two-flop pclk synchroniser u_regs.u_core_reset_sync, whose output clears the pclk snapshot of the error counts at pclk edges alone"
 
 [[crossing]]
 scheme = "other"
