@@ -6,11 +6,11 @@ connects it to its neighbours, the local device, the core cluster and the
 partner die. The die places the tile 48 times. The behaviour is in
 :doc:`plan` and every port and register in :doc:`interface`.
 
-The outline, pins, bond terminals, power grid, clock insertion and open
-limits are of the layouts built by commit ``77ca80d`` on 2026-12-23, whose
-power grid differs from release 1.1's and whose north and south link pins
-stand off the north strip's supply feeds; their figures come from that
-build's sign-off runs, ``make own-checks``, ``make handoff`` and ``make
+The outline and pins are those of every layout since commit ``77ca80d``,
+and the bond terminals and power grid those since commit ``8d5e514``. The
+clock insertion, views and open limits are of the layout of commit
+``ff478c5``, built on 2026-12-24, and their figures come from that build's
+sign-off runs, ``make own-checks``, ``make handoff`` and ``make
 tile-model-check``. Pin and strap positions are read from the routed
 tile's final DEF. Port budgets are from the constraint files, unchanged
 since release 1.1. The design is not signed off. What that leaves open for
@@ -344,14 +344,16 @@ measured it across both levels:
 ===========================  ========  ========
 registers                    SS (ps)   FF (ps)
 ===========================  ========  ========
-the top's own (7,914)        279.3     182.4
-each ``xp_port`` (3,581)     278.1 to  184.4 to
-                             280.7     187.8
-``u_vport`` (4,893)          280.5     184.4
+the top's own (7,915)        280.3     182.4
+each ``xp_port`` (3,581)     265.4 to  175.2 to
+                             289.4     198.8
+``u_vport`` (4,893)          269.9     178.5
 ===========================  ========  ========
 
-The partitions' registers are aimed 6 ps before the top's. The typical
-corner was not measured.
+The tree stage aims the partitions' registers 6 ps before the top's. Its
+feed buffers move a feed in steps of about 13 ps, so at SS they stand from
+14.9 ps before the top's (``u_port_w``) to 9.0 ps after (``u_port_e``).
+The typical corner was not measured.
 
 * ``rst_n`` is the mesh's core reset. It must reach both ends of every link
   and the local device, because flits and credits inside the tile are lost
@@ -442,10 +444,9 @@ Views
 ``make handoff`` builds the views of every level (``make handoff-views``)
 and collects them into ``build/handoff/LEVEL/``. It fails if a view is
 missing or stale. ``make handoff-check`` checks those folders again without
-building anything. Both passed on all three levels for commit
-``77ca80d``, so
-the tile now comes with its own abstract, timing views and parasitics, as
-the partitions do.
+building anything. Both passed on all three levels for the layout of
+commit ``ff478c5``, so the tile comes with its own abstract, timing views
+and parasitics, as the partitions do.
 
 =====================  ================================================
 file                   contents
@@ -498,33 +499,28 @@ file                   contents
 Open limits
 -----------
 
-Figures of commit ``8d5e514`` (2026-12-23, whole sign-off runs of the
-tile and ``xp_vport`` in the working build; ``xp_port``'s layout is that of
-release 1.2).
+Figures of the layout of commit ``ff478c5`` (2026-12-24, whole sign-off
+runs of every level in the working build; the partitions' layouts are
+those of release 1.3).
 
 * The tile's static drop meets its 1.5% share on VDD (10.5 mV at
   ``u_vport``'s centre) and misses it on VSS, 1.60% (11.2 mV) at
   ``u_port_w``'s centre line, with the feed points given under `Power
-  grid`_ (2.43% in release 1.2). ``u_vport`` reads 10.5 mV on VSS, the
-  north strip 9.9 and 10.4 mV and the tile's other cells 8.6 and 9.9 mV.
-  The partitions' own drops are 0.69% and 0.53%, and the worst sums with
+  grid`_ (2.43% in release 1.2). The partitions' own drops are 0.69% and 0.53%, and the worst sums with
   the tile's at the same place are 2.03% (VDD) and 2.28% (VSS) against the
   2.5% per rail. See the run
   record "The tile's sixth grid".
-* Flat timing misses setup at SS by 0.9 ps at the south link's outputs
-  from ``u_port_s``, whose clock feed the tile's ECO stage delays by one
-  coarse buffer.
 * The 654 bond ports fail the sign-off command's port buffer item, which
   counts a hardened block's pin as logic. ``make check-bond`` stands in
   for it.
-* The partitions' grant registers are clocked 31.2 to 32.1 ps after their
+* The partitions' grant registers are clocked 31.1 to 32.1 ps after their
   reference register at SS, against the 30 ps of the clock arrival check.
   They hang one buffer late by design, for the allocator loop.
 * The register file macro has one typical view (25 C, 0.7 V), which every
   corner uses. The budgets give it 10% of derate.
 * The tile's timing views agree with flat timing at its ports within
-  3.6 ps (``clu_req_in`` setup at SS), except at ``rst_n`` (232.7 ps) and
-  ``presetn`` (71.5 ps), whose bounds from the pin (see `Clocks and
+  3.5 ps (``clu_req_in`` setup at SS), except at ``rst_n`` (225.0 ps) and
+  ``presetn`` (87.9 ps), whose bounds from the pin (see `Clocks and
   resets`_) the views cannot carry (``make tile-model-check``).
 * The views leave out path exceptions with ``-through`` or ``-to`` points.
 * The abstracts carry no antenna data.

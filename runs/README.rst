@@ -136,6 +136,9 @@ date        level     stage   WNS (ps)  TNS (ns)    hold      overflow  DRC    a
                                                                                        for inputs
 2026-12-24  xp_top    eco     +3.4      0           +7.7      n/a       654    8534    ECO run 4 (08756ab),
                                                                                        swaps taken back
+2026-12-24  xp_top    route   +7.8      0           -3.0      0         1308   8500    short core reset caught
+                                                                                       on pclk (ff478c5)
+2026-12-24  xp_top    eco     +9.6      0           +9.5      n/a       654    8534    its ECO, flow of 08756ab
 ==========  ========  ======  ========  ==========  ========  ========  =====  ======  ==========================
 
 Sign-off
@@ -181,6 +184,10 @@ xp_port   release 1.1, clean clone        whole     none (SIGNOFF PASS)
 xp_vport  release 1.1, clean clone        whole     none (SIGNOFF PASS)
 xp_top    release 1.1, clean clone        whole     ir (6.79%, 7.12%), electrical (bond ports), both
                                                     open in the pending list
+xp_top    short core reset caught on      whole     levels (the partitions' runs predated the RTL
+          pclk (ff478c5), first run                 change, which they count), ir, electrical
+xp_top    the same layout, after the      whole     ir (1.50%, 1.60%), electrical (bond ports), both
+          partitions' runs again                    open in the pending list
 ========  ==============================  ========  =================================================
 
 The gatesim failure came from a bench that did not build while it was being edited. The last ``xp_vport`` run
@@ -231,9 +238,15 @@ Records
 * ``2026-12-23-count-snapshot.rst``: the error count snapshot moved to ``pclk`` (commit aa901bc), the tile laid
   out again and the ECO stage's feed, marker and SLVT rules (commit 08756ab); flat timing of that layout is in
   ``flat/count_snapshot_func.rst``, ``count_snapshot_shift.rst`` and ``count_snapshot_clocks.rst``, copied
-  unchanged from the build's ``checks/flat`` folder, and its whole sign-off runs are ``signoff/xp_port.txt``,
-  ``signoff/xp_vport.txt`` and ``signoff/xp_top.txt``. Every sign-off excerpt leaves out the lines that name a
-  folder outside the project (the run's own folder and the lock folder).
+  unchanged from the build's ``checks/flat`` folder; its whole sign-off runs were ``signoff/xp_port.txt``,
+  ``signoff/xp_vport.txt`` and ``signoff/xp_top.txt`` at commit a3c95c5 (release 1.3's are the same figures).
+  Every sign-off excerpt leaves out the lines that name a folder outside the project (the run's own folder and
+  the lock folder).
+* ``2026-12-24-short-reset.rst``: a core reset shorter than a ``pclk`` cycle caught on ``pclk`` (commit ff478c5)
+  and the tile laid out again with the flow of 08756ab; flat timing of that layout is in
+  ``flat/short_reset_func.rst``, ``short_reset_shift.rst`` and ``short_reset_clocks.rst``, copied unchanged from
+  the build's ``checks/flat`` folder, and its whole sign-off runs are ``signoff/xp_port.txt``,
+  ``signoff/xp_vport.txt`` and ``signoff/xp_top.txt``, which replace those of the count snapshot's layout.
 * ``signoff/release_1.3_*.txt``: every level's ``signoff run --release`` of release 1.3 (layout of commit 08756ab),
   from ``make signoff`` on a clean clone of a3c95c5 on 2026-12-24; its own checks' flat reports equal the
   ``count_snapshot`` ones above byte for byte.

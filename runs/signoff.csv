@@ -17,19 +17,19 @@ xp_port,wire_length_um,144172
 xp_top,bench_cycles,4075
 xp_top,bench_latency_cycles,4
 xp_top,bench_port_gbps,360.04
-xp_top,cell_area_um2,8416.6
+xp_top,cell_area_um2,8416.32
 xp_top,core_area_um2,68733.1
 xp_top,die_area_um2,68733.1
 xp_top,excepted_endpoints,5424
 xp_top,exceptions,12
-xp_top,hold_slack_ns,0.009418
+xp_top,hold_slack_ns,0.009084
 xp_top,max_delays_ns,10.8888
 xp_top,period_ns,0.8888
-xp_top,power_mw,314.175
-xp_top,setup_slack_ns,0.01149
-xp_top,synth_cells,29906
-xp_top,timed_endpoints,44601
-xp_top,wire_length_um,1.37111e+06
+xp_top,power_mw,313.876
+xp_top,setup_slack_ns,0.014749
+xp_top,synth_cells,29960
+xp_top,timed_endpoints,44603
+xp_top,wire_length_um,1.35977e+06
 xp_vport,bench_cycles,4075
 xp_vport,bench_latency_cycles,4
 xp_vport,bench_port_gbps,360.04
