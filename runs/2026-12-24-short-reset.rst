@@ -32,7 +32,7 @@ Bench 16 of 16 and coverage pass; mutants 28 of 30 and 16 of 20 with the six sur
 The layout
 ----------
 
-The partitions are unchanged and keep their sign-off runs of 2026-12-23. The tile was laid out again from
+The partitions' layouts are release 1.3's, unchanged, and were signed off again (below). The tile was laid out again from
 synthesis with the flow of commit ``08756ab``, unchanged. The layout tool's figures (setup at SS, hold at FF):
 
 =================================  =========================  =========================
@@ -67,16 +67,16 @@ The last column is the delay of the port buffer with its input wire, from the tu
 across the M7 run to the north edge. On the new layout that run of ``n_tx_flit[312]`` takes 92.4 ps, against
 109.6 ps before at about the same wire capacitance (41.6 and 43.2 fF), and that is most of the gain; the layers of
 the old run were not read. Flat timing's reference, the register nearest the mean arrival of every register, came
-3.4 ps before the tile's own (6.1 ps on ``08756ab``), since the partitions' registers lie 4.5 to 14.9 ps before or
-up to 9.0 ps after the top's at SS (``flat/short_reset_clocks.rst``).
+3.4 ps before the tile's own (6.1 ps on ``08756ab``), since the partitions' registers lie from 14.9 ps before
+(``u_port_w``) to 9.0 ps after (``u_port_e``) the top's at SS (``flat/short_reset_clocks.rst``).
 
 The flow does not aim at flat timing's reference. The gain is this layout's, not a change of the flow, and another
-layout can lose it. A timing-only trial of the ECO's feed balance (its moves neither placed nor routed) that judged each partition's link outputs less an estimated
-offset between the two references (a register-weighted mean, 8.6 ps on ``08756ab`` where flat timing read 6.1 ps)
+layout can lose it. A timing-only trial of the ECO's feed balance (its moves neither placed nor routed) that judged
+each partition's link outputs less an estimated offset between the two references (a register-weighted mean, 8.6 ps on ``08756ab`` where flat timing read 6.1 ps)
 moved ``u_port_n``'s feed 10 ps earlier on the old routed tile and put ``n_tx_flit[312]`` at +13.7 ps in the tile's
 own timing. It also moved ``u_port_s`` earlier for outputs that the tile read at +4.7 ps and flat timing at +29.1
-ps, since ``xp_port``'s view charges its outputs for the 73 ps clock slew at ``u_port_s``'s pin, and so took its
-inputs to -0.8 ps. It was not taken into the flow.
+ps, and so took its inputs to -0.8 ps. The gap at ``u_port_s`` may be the view's charge for the 73 ps clock
+slew at that partition's pin, which was not checked. It was not taken into the flow.
 
 Result
 ------
